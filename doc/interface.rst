@@ -169,16 +169,26 @@ listed below.
 Case                                    Outcome
 ======================================  =======================================
 Ring table access while ``run`` is 1    refused, as in section 3.4
-Ring write of N1, N2, a threshold or    a unit takes the value in effect in
-FRAME_BLOCKS near a frame start         its sampling cycle (specification,
-                                        section 10); the write is seen if its
-                                        data word came at least one cycle
-                                        earlier
+Ring write of FRAME_BLOCKS near a       the frame that starts takes the new
+frame start                             length if the data word came at
+                                        least one cycle before the frame
+                                        start (specification, section 10)
+Ring write of N1, N2 or a threshold     a frame start that takes a copy
+near a frame start                      sees the write if its data word came
+                                        no later than the frame start's own
+                                        cycle
+Ring write of N1, N2 or a threshold     both ML stages switch together at
+while frames start less than 65         the first later frame start that
+cycles apart                            takes a copy
 STATUS bit set by the datapath in the   the bit stays set
 cycle of a write-one-to-clear
 Write of CONTROL clearing ``run``       blocks presented from the next cycle
 while blocks are in flight              on are bubbles; blocks already
                                         accepted leave normally
+Write of CONTROL clearing ``run``       the stop takes effect in the next
+while the west input is idle            cycle, without a block or frame
+                                        start, and table accesses from then
+                                        on are accepted
 Write of CONTROL setting ``run``        the stream starts at the next frame
                                         start presented from the next cycle
 Pattern table read by the datapath      blocks presented while ``run`` is 1

@@ -390,23 +390,38 @@ tags on ``e_fmt[2k+1:2k]`` and its four derotated symbols.
 ===========
 
 A ring write changes a register from the cycle after the one in which its
-data word is presented on ``n_cfg_data``. Each unit takes its settings for a
-frame from the registers in one cycle, counted from the cycle in which the
-frame's first block was presented on ``w_``.
+data word is presented on ``n_cfg_data``. Cycles below are counted from the
+cycle in which a frame's first block is presented on ``w_`` (cycle 0).
 
-==========  =========================================  ============
-Unit        Settings                                   Cycle
-==========  =========================================  ============
-Ingress     FRAME_BLOCKS                               0
-ML1         N1 and the four thresholds                 41
-ML2         N2 and the four thresholds                 66
-==========  =========================================  ============
+The ingress reads FRAME_BLOCKS at every frame start, in cycle 0. The ML
+settings (N1, N2 and the four thresholds) reach the ML stages through one
+copy that both stages share, so that the two stages slice every frame with
+the same values. The table below lists when each setting is taken.
 
-The settings then hold for that frame's blocks and all later blocks until the
-next frame start reaches the unit. Until the first frame start after reset
-each unit uses the reset values. A stop clears only the ingress's active
-state. The pilot and ML histories and the held phase continue across a stop
-and restart.
+==========  =========================================  =========================
+Unit        Settings                                   Taken
+==========  =========================================  =========================
+Ingress     FRAME_BLOCKS                               cycle 0 of every frame
+                                                       start
+Copy        N1, N2 and the four thresholds             cycle 1 of a frame start
+                                                       that takes a copy
+ML1         the copy                                   cycle 41 of that frame
+ML2         the copy                                   cycle 66 of that frame
+==========  =========================================  =========================
+
+A frame start takes a copy when no earlier copy is still on its way to ML2,
+that is when it is presented at least 65 cycles after the frame start that
+took the last copy. Its first block carries a tag in the side-band, and
+each ML stage switches to the copy when the tag arrives. A frame start
+presented within 64 cycles of the last copy takes none, and its frame keeps
+the settings in use. A write of an ML setting therefore takes effect at the
+first frame start after it that takes a copy, in both stages at once. With
+frames of 65 cycles or more every frame start takes a copy.
+
+The settings then hold for all later blocks until the next change reaches
+the unit. Until the first frame start after reset each unit uses the reset
+values. A stop clears only the ingress's active state. The pilot and ML
+histories, the held phase and the copy continue across a stop and restart.
 
 11 Size
 =======
@@ -441,7 +456,9 @@ survive, so traffic can resume after a reset without a new pattern table.
 
 In every cycle in which ``rst_n`` is low, ``e_valid`` and ``s_cfg_valid`` are
 low, also in the first one, and the other ``e_`` and ``s_cfg_`` ports are
-undefined. A block or ring word presented in the first cycle after ``rst_n``
+undefined. A reset of one cycle clears the egress too: in the cycle after
+it the pin is high but ``rst_q`` is low, and no block presented before the
+reset leaves on ``e_`` afterwards. A block or ring word presented in the first cycle after ``rst_n``
 rises is accepted.
 
 13 Floorplan

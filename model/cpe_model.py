@@ -9,8 +9,8 @@ import pathlib
 import sys
 
 LATENCY            = 92
-ML1_SETTINGS_CYCLE = 41
-ML2_SETTINGS_CYCLE = 66
+SETTINGS_COPY      = 1
+SETTINGS_HOLD      = 65
 PILOT_DEADLINE     = 23
 ML_DEADLINE        = 5
 STATUS_SET_DELAY   = 3
@@ -350,6 +350,7 @@ class PelmoCpe:
         self.pilots = []
         self.last_pilot = None
         self.last_pilot_block = None
+        self.copy_free = 0
 
     def read_register(self, address):
         return self.registers.get(address, 0)
@@ -370,6 +371,7 @@ class PelmoCpe:
         self.setting_writes = []
         self.ring_reads = []
         self.sof_cycles = []
+        self.copy_cycles = []
         ring_out = [(0, 0, 0, 0)] * (cycles + 1)
         status_pending = {}
         segment = None
@@ -436,11 +438,16 @@ class PelmoCpe:
             return 0
 
         early = False
+        copy = False
         if word["w_sof"]:
             early = self.active and self.block_index != self.frame_last
             self.frame_last = self.history[c][FRAME_BLOCKS]
             self.block_index = 0
             self.sof_cycles.append(c)
+            copy = c >= self.copy_free
+            if copy:
+                self.copy_free = c + SETTINGS_HOLD
+                self.copy_cycles.append(c + SETTINGS_COPY)
         elif self.block_index == self.frame_last:
             self.block_index = 0
         else:
@@ -455,6 +462,7 @@ class PelmoCpe:
             "cycle":   c,
             "number":  len(self.blocks),
             "sof":     word["w_sof"],
+            "copy":    copy,
             "early":   early,
             "index":   self.block_index,
             "tags":    tags,
@@ -518,8 +526,8 @@ class PelmoCpe:
         for segment in self.segments:
             blocks = segment["blocks"]
             self.pilot_stage(segment)
-            self.ml_stage(segment, "pilot_out", "ml1_out", N1, ML1_SETTINGS_CYCLE)
-            self.ml_stage(segment, "ml1_out", "ml2_out", N2, ML2_SETTINGS_CYCLE)
+            self.ml_stage(segment, "pilot_out", "ml1_out", N1)
+            self.ml_stage(segment, "ml1_out", "ml2_out", N2)
             for block in blocks:
                 out_cycle = block["cycle"] + LATENCY
                 if out_cycle >= min(segment["end"], cycles):
@@ -567,13 +575,14 @@ class PelmoCpe:
             block["pilot_phase"] = phase
             block["pilot_out"] = [derotate(symbol, phase) for symbol in block["symbols"]]
 
-    def ml_stage(self, segment, source, target, window_register, settings_offset):
+    def ml_stage(self, segment, source, target, window_register):
+        # Both stages switch to a settings copy at the block that took it.
         blocks = segment["blocks"]
         settings = dict(REGISTER_RESET)
         block_settings = []
         for block in blocks:
-            if block["sof"]:
-                settings = self.settings(block["cycle"] + settings_offset)
+            if block["copy"]:
+                settings = self.settings(block["cycle"] + SETTINGS_COPY)
             block_settings.append(settings)
 
         prefix_real = [0]

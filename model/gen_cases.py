@@ -180,6 +180,7 @@ class Case:
         self.ideal = {}
         self.ring_free = 0
         self.notes = []
+        self.exact_settings = False
 
     def at(self, c):
         while len(self.cycles) <= c:
@@ -208,7 +209,7 @@ class Case:
 
     def setting_cycle_ok(self, data_cycle):
         for sof in self.sof_cycles():
-            for offset in (0, cpe.ML1_SETTINGS_CYCLE, cpe.ML2_SETTINGS_CYCLE):
+            for offset in (0, cpe.SETTINGS_COPY):
                 if abs(data_cycle - (sof + offset)) < SETTING_GUARD:
                     return False
         return True
@@ -254,18 +255,21 @@ def check_case(case, model):
                                    or cycle["n_data"]):
             problems.append(f"ring not idle in reset cycle {c}")
 
-    samplers = {cpe.FRAME_BLOCKS: (0,)}
-    for address in (cpe.THRESH_16QAM, cpe.THRESH_64QAM_LOW, cpe.THRESH_64QAM_MID,
-                    cpe.THRESH_64QAM_HIGH):
-        samplers[address] = (cpe.ML1_SETTINGS_CYCLE, cpe.ML2_SETTINGS_CYCLE)
-    samplers[cpe.N1] = (cpe.ML1_SETTINGS_CYCLE,)
-    samplers[cpe.N2] = (cpe.ML2_SETTINGS_CYCLE,)
+    copied = (cpe.N1, cpe.N2, cpe.THRESH_16QAM, cpe.THRESH_64QAM_LOW, cpe.THRESH_64QAM_MID,
+              cpe.THRESH_64QAM_HIGH)
     for data_cycle, address in model.setting_writes:
-        for sof in model.sof_cycles:
-            for offset in samplers.get(address, ()):
-                if abs(data_cycle - (sof + offset)) < SETTING_GUARD:
-                    problems.append(f"write of register {address} in cycle {data_cycle} "
-                                    f"near sampling cycle {sof + offset}")
+        if case.exact_settings:
+            continue
+        if address == cpe.FRAME_BLOCKS:
+            samples = model.sof_cycles
+        elif address in copied:
+            samples = model.copy_cycles
+        else:
+            continue
+        for sample in samples:
+            if abs(data_cycle - sample) < SETTING_GUARD:
+                problems.append(f"write of register {address} in cycle {data_cycle} "
+                                f"near sampling cycle {sample}")
 
     status_touch = [c for c, address in model.ring_reads if address == cpe.STATUS]
     status_touch += [c for c, address in model.setting_writes if address == cpe.STATUS]
@@ -590,7 +594,64 @@ def case_runstop():
     while any(abs(c - (start + 3)) <= 3 for c in case.sof_cycles()):
         start += 1
     case.send(start, register_write(cpe.CONTROL, 1))
-    case.at(stop + cpe.LATENCY + 8)
+
+    # The west input falls idle while the copy runs, as when its source loses
+    # frame sync. The stop takes effect without a frame start, so the table
+    # can be read and written at once.
+    idle = stop + 20
+    t = case.send(idle, register_write(cpe.CONTROL, 0))
+    t = case.send(t + 1, table_read(5))
+    t = case.send(t + 1, table_write(5, table[5:7]))
+    t = case.send(t + 1, register_read(cpe.CONTROL))
+    t = case.send(t + 1, register_write(cpe.CONTROL, 1))
+    restart = t + 10
+    case.drive(tx, restart, restart + 300, force_sof={restart})
+    case.at(restart + 300 + cpe.LATENCY + 8)
+    return case
+
+
+def case_settings():
+    # Writes placed on purpose between the frame starts that take a settings
+    # copy and the cycles in which the copy reaches each ML stage.
+    case = Case("settings", 112)
+    case.exact_settings = True
+    table = pattern(64, HYBRID, 5, case.rng)
+    switch = [10 ** 9]
+    tx = Transmitter(table, lambda c: 63 if c >= switch[0] else 7,
+                     Channel(case.rng, 0.3, 0.02, 2.0, phase_deg=-35.0), case.rng)
+    t0 = case.setup(table, [(cpe.FRAME_BLOCKS, 7), (cpe.N1, 6), (cpe.N2, 12)])
+
+    def write_at(data_cycle, address, value):
+        assert data_cycle - 2 >= case.ring_free, (data_cycle, case.ring_free)
+        case.send(data_cycle - 2, register_write(address, value))
+
+    # Eight-block frames: a copy at every ninth frame start, since a frame
+    # start within 64 cycles of the last copy takes none. Writes 50 cycles
+    # after a copy, after ML1 has switched and before ML2 does, and writes on
+    # the copy's own sampling cycle and the one after it.
+    copies = [t0 + 72 * k for k in range(12)]
+    write_at(copies[2] + 50, cpe.N2, 4)
+    write_at(copies[2] + 54, cpe.THRESH_16QAM, 20)
+    write_at(copies[4] + 50, cpe.N1, 16)
+    write_at(copies[4] + 54, cpe.THRESH_64QAM_MID, 30)
+    write_at(copies[6], cpe.N2, 16)
+    write_at(copies[7] + 1, cpe.THRESH_16QAM, 64)
+    write_at(copies[8] + 1, cpe.N1, 4)
+    write_at(copies[8] + 60, cpe.THRESH_64QAM_MID, 64)
+
+    # Then 64-block frames: the next frame start comes 64 cycles after a
+    # copy and takes none, one that a bubble delays to 65 cycles takes one.
+    start = copies[10]
+    write_at(start - 1, cpe.FRAME_BLOCKS, 63)
+    switch[0] = start
+    case.drive(tx, t0, start + 128)
+    write_at(start + 20, cpe.N2, 4)
+    write_at(start + 148, cpe.N1, 12)
+    bubble = start + 128 + 30
+    case.drive(tx, start + 128, start + 640, bubble=lambda c: c == bubble)
+    write_at(start + 128 + 80, cpe.N2, 9)
+    write_at(start + 128 + 90, cpe.THRESH_16QAM, 24)
+    case.at(start + 640 + cpe.LATENCY + 8)
     return case
 
 
@@ -612,7 +673,7 @@ def case_saturation():
 
 
 CASE_BUILDERS = [case_workload, case_qpsk, case_qam16, case_qam64, case_windows, case_bubbles,
-                 case_grid, case_ring, case_reset, case_runstop, case_saturation]
+                 case_grid, case_ring, case_reset, case_runstop, case_saturation, case_settings]
 
 
 def main():

@@ -77,7 +77,7 @@ class PairCase:
         # the copy k sees the data word k cycles later
         for k in copies:
             for sof in self.copy[k].sof_cycles():
-                for offset in (0, cpe.ML1_SETTINGS_CYCLE, cpe.ML2_SETTINGS_CYCLE):
+                for offset in (0, cpe.SETTINGS_COPY):
                     if abs(data_cycle + k - (sof + offset)) < gen.SETTING_GUARD:
                         return False
         return True
