@@ -13,6 +13,7 @@
     "rtl/cpe_pattern_table.sv",
     "rtl/cpe_pilot.sv",
     "rtl/cpe_registers.sv",
+    "rtl/cpe_settings.sv",
     "rtl/cpe_ring_node.sv",
     "rtl/cpe_sincos.sv",
     "rtl/cpe_rotator.sv",

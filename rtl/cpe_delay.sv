@@ -5,18 +5,21 @@
 module cpe_delay #(
   parameter int DELAY       = 36,
   parameter int SIDE_DELAY  = 39,
-  parameter bit CARRY_PILOT = 1
+  parameter bit CARRY_PILOT = 1,
+  parameter bit CARRY_LOAD  = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic        in_sof,
+  input  logic        in_load,
   input  logic [7:0]  in_tag,
   input  logic [7:0]  in_pilot,
   input  logic [63:0] in_data,
   output logic [63:0] out_data,
   output logic        out_valid,
   output logic        out_sof,
+  output logic        out_load,
   output logic [7:0]  out_tag,
   output logic [7:0]  out_pilot
 );
@@ -106,6 +109,22 @@ module cpe_delay #(
       assign out_pilot = pilot_line[SIDE_DELAY-1];
     end else begin : g_no_pilot
       assign out_pilot = 8'd0;
+    end
+  endgenerate
+
+  // Like the frame start, the settings tag counts only with the valid bit,
+  // which reset clears.
+  generate
+    if (CARRY_LOAD) begin : g_load
+      logic [SIDE_DELAY-1:0] load_line;
+
+      always_ff @(posedge clk) begin
+        load_line <= {load_line[SIDE_DELAY-2:0], in_load};
+      end
+
+      assign out_load = load_line[SIDE_DELAY-1];
+    end else begin : g_no_load
+      assign out_load = 1'b0;
     end
   endgenerate
 

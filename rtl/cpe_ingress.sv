@@ -19,6 +19,7 @@ module cpe_ingress (
   output logic [63:0] out_data,
   output logic [7:0]  out_tag,
   output logic [7:0]  out_pilot,
+  output logic        frame_start,
   output logic        early_error
 );
 
@@ -69,6 +70,7 @@ module cpe_ingress (
   assign wrap        = index == index_last;
   assign index_after = wrap ? 8'd0 : index + 8'd1;
   assign early       = accept & sof_q & active & ~at_end;
+  assign frame_start = accept & sof_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -9,7 +9,7 @@ module cpe_ml #(
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   in_valid,
-  input  logic                   in_sof,
+  input  logic                   in_load,
   input  logic [63:0]            in_data,
   input  logic [7:0]             in_tag,
   input  logic [7:0]             in_pilot,
@@ -29,10 +29,10 @@ module cpe_ml #(
   // --------------------------------------------------------------------------
   // Settings
   // --------------------------------------------------------------------------
-  // A frame start takes the live register values in its own entry cycle, so
-  // the first block of the frame is already sliced with them.
+  // The block that carries the settings tag takes the copy in its own entry
+  // cycle, so it is already sliced with the new values.
 
-  logic       frame_start;
+  logic       take_copy;
   logic [3:0] half_offset;
   logic [7:0] thresh_16qam;
   logic [7:0] thresh_64qam_low;
@@ -56,12 +56,12 @@ module cpe_ml #(
     end
   end
 
-  assign frame_start       = in_valid & in_sof;
-  assign block_half_offset = frame_start ? live_half_offset : half_offset;
-  assign block_16qam       = frame_start ? cfg_thresh_16qam : thresh_16qam;
-  assign block_64qam_low   = frame_start ? cfg_thresh_64qam_low : thresh_64qam_low;
-  assign block_64qam_mid   = frame_start ? cfg_thresh_64qam_mid : thresh_64qam_mid;
-  assign block_64qam_high  = frame_start ? cfg_thresh_64qam_high : thresh_64qam_high;
+  assign take_copy         = in_valid & in_load;
+  assign block_half_offset = take_copy ? live_half_offset : half_offset;
+  assign block_16qam       = take_copy ? cfg_thresh_16qam : thresh_16qam;
+  assign block_64qam_low   = take_copy ? cfg_thresh_64qam_low : thresh_64qam_low;
+  assign block_64qam_mid   = take_copy ? cfg_thresh_64qam_mid : thresh_64qam_mid;
+  assign block_64qam_high  = take_copy ? cfg_thresh_64qam_high : thresh_64qam_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,7 +70,7 @@ module cpe_ml #(
       thresh_64qam_low  <= 8'd32;
       thresh_64qam_mid  <= 8'd64;
       thresh_64qam_high <= 8'd96;
-    end else if (frame_start) begin
+    end else if (take_copy) begin
       half_offset       <= live_half_offset;
       thresh_16qam      <= cfg_thresh_16qam;
       thresh_64qam_low  <= cfg_thresh_64qam_low;

@@ -27,6 +27,10 @@ module pelmo_cpe #(
   output logic [7:0]  s_scan_out
 );
 
+  // Side-band delays from the ingress to ML1 and from ML1 to ML2
+  localparam int PILOT_SIDE_DELAY = 39;
+  localparam int ML1_SIDE_DELAY   = 25;
+
   // ==========================================================================
   // Reset and scan
   // ==========================================================================
@@ -120,6 +124,14 @@ module pelmo_cpe #(
   logic [63:0] ingress_data;
   logic [7:0]  ingress_tag;
   logic [7:0]  ingress_pilot;
+  logic        ingress_frame_start;
+  logic        ingress_load;
+  logic [4:0]  copy_n1;
+  logic [4:0]  copy_n2;
+  logic [7:0]  copy_thresh_16qam;
+  logic [7:0]  copy_thresh_64qam_low;
+  logic [7:0]  copy_thresh_64qam_mid;
+  logic [7:0]  copy_thresh_64qam_high;
 
   cpe_pattern_table u_pattern (
     .clk                (clk),
@@ -151,7 +163,32 @@ module pelmo_cpe #(
     .out_data           (ingress_data),
     .out_tag            (ingress_tag),
     .out_pilot          (ingress_pilot),
+    .frame_start        (ingress_frame_start),
     .early_error        (early_error)
+  );
+
+  // The copy's tag enters the pipeline beside the frame start in cycle 2 and
+  // reaches ML2 after both side-band delays, which bounds the copy's hold.
+  cpe_settings #(
+    .HOLD_CYCLES        (PILOT_SIDE_DELAY + ML1_SIDE_DELAY)
+  ) u_settings (
+    .clk                    (clk),
+    .rst_n                  (rst_q),
+    .scan_en                (w_scan_en),
+    .frame_start            (ingress_frame_start),
+    .n1                     (n1),
+    .n2                     (n2),
+    .thresh_16qam           (thresh_16qam),
+    .thresh_64qam_low       (thresh_64qam_low),
+    .thresh_64qam_mid       (thresh_64qam_mid),
+    .thresh_64qam_high      (thresh_64qam_high),
+    .load                   (ingress_load),
+    .copy_n1                (copy_n1),
+    .copy_n2                (copy_n2),
+    .copy_thresh_16qam      (copy_thresh_16qam),
+    .copy_thresh_64qam_low  (copy_thresh_64qam_low),
+    .copy_thresh_64qam_mid  (copy_thresh_64qam_mid),
+    .copy_thresh_64qam_high (copy_thresh_64qam_high)
   );
 
   // ==========================================================================
@@ -162,6 +199,7 @@ module pelmo_cpe #(
   logic [63:0] hold_pilot_data;
   logic        ml1_valid;
   logic        ml1_sof;
+  logic        ml1_load;
   logic [7:0]  ml1_tag;
   logic [7:0]  ml1_pilot;
   logic [63:0] ml1_data;
@@ -181,19 +219,21 @@ module pelmo_cpe #(
 
   cpe_delay #(
     .DELAY              (36),
-    .SIDE_DELAY         (39),
+    .SIDE_DELAY         (PILOT_SIDE_DELAY),
     .CARRY_PILOT        (1)
   ) u_hold_pilot (
     .clk                (clk),
     .rst_n              (rst_q),
     .in_valid           (ingress_valid),
     .in_sof             (ingress_sof),
+    .in_load            (ingress_load),
     .in_tag             (ingress_tag),
     .in_pilot           (ingress_pilot),
     .in_data            (ingress_data),
     .out_data           (hold_pilot_data),
     .out_valid          (ml1_valid),
     .out_sof            (ml1_sof),
+    .out_load           (ml1_load),
     .out_tag            (ml1_tag),
     .out_pilot          (ml1_pilot)
   );
@@ -215,6 +255,7 @@ module pelmo_cpe #(
   logic [63:0] hold_ml1_data;
   logic        ml2_valid;
   logic        ml2_sof;
+  logic        ml2_load;
   logic [7:0]  ml2_tag;
   logic [7:0]  ml2_pilot;
   logic [63:0] ml2_data;
@@ -226,33 +267,35 @@ module pelmo_cpe #(
     .rst_n                 (rst_q),
     .scan_en               (w_scan_en),
     .in_valid              (ml1_valid),
-    .in_sof                (ml1_sof),
+    .in_load               (ml1_load),
     .in_data               (ml1_data),
     .in_tag                (ml1_tag),
     .in_pilot              (ml1_pilot),
-    .cfg_n                 (n1),
-    .cfg_thresh_16qam      (thresh_16qam),
-    .cfg_thresh_64qam_low  (thresh_64qam_low),
-    .cfg_thresh_64qam_mid  (thresh_64qam_mid),
-    .cfg_thresh_64qam_high (thresh_64qam_high),
+    .cfg_n                 (copy_n1),
+    .cfg_thresh_16qam      (copy_thresh_16qam),
+    .cfg_thresh_64qam_low  (copy_thresh_64qam_low),
+    .cfg_thresh_64qam_mid  (copy_thresh_64qam_mid),
+    .cfg_thresh_64qam_high (copy_thresh_64qam_high),
     .out_phase             (ml1_phase)
   );
 
   cpe_delay #(
     .DELAY              (22),
-    .SIDE_DELAY         (25),
+    .SIDE_DELAY         (ML1_SIDE_DELAY),
     .CARRY_PILOT        (1)
   ) u_hold_ml1 (
     .clk                (clk),
     .rst_n              (rst_q),
     .in_valid           (ml1_valid),
     .in_sof             (ml1_sof),
+    .in_load            (ml1_load),
     .in_tag             (ml1_tag),
     .in_pilot           (ml1_pilot),
     .in_data            (ml1_data),
     .out_data           (hold_ml1_data),
     .out_valid          (ml2_valid),
     .out_sof            (ml2_sof),
+    .out_load           (ml2_load),
     .out_tag            (ml2_tag),
     .out_pilot          (ml2_pilot)
   );
@@ -284,15 +327,15 @@ module pelmo_cpe #(
     .rst_n                 (rst_q),
     .scan_en               (w_scan_en),
     .in_valid              (ml2_valid),
-    .in_sof                (ml2_sof),
+    .in_load               (ml2_load),
     .in_data               (ml2_data),
     .in_tag                (ml2_tag),
     .in_pilot              (ml2_pilot),
-    .cfg_n                 (n2),
-    .cfg_thresh_16qam      (thresh_16qam),
-    .cfg_thresh_64qam_low  (thresh_64qam_low),
-    .cfg_thresh_64qam_mid  (thresh_64qam_mid),
-    .cfg_thresh_64qam_high (thresh_64qam_high),
+    .cfg_n                 (copy_n2),
+    .cfg_thresh_16qam      (copy_thresh_16qam),
+    .cfg_thresh_64qam_low  (copy_thresh_64qam_low),
+    .cfg_thresh_64qam_mid  (copy_thresh_64qam_mid),
+    .cfg_thresh_64qam_high (copy_thresh_64qam_high),
     .out_phase             (ml2_phase)
   );
 
@@ -300,18 +343,21 @@ module pelmo_cpe #(
   cpe_delay #(
     .DELAY              (22),
     .SIDE_DELAY         (25),
-    .CARRY_PILOT        (0)
+    .CARRY_PILOT        (0),
+    .CARRY_LOAD         (0)
   ) u_hold_ml2 (
     .clk                (clk),
     .rst_n              (rst_q),
     .in_valid           (ml2_valid),
     .in_sof             (ml2_sof),
+    .in_load            (1'b0),
     .in_tag             (ml2_tag),
     .in_pilot           (8'd0),
     .in_data            (ml2_data),
     .out_data           (hold_ml2_data),
     .out_valid          (out_valid),
     .out_sof            (out_sof),
+    .out_load           (),
     .out_tag            (out_tag),
     .out_pilot          ()
   );
