@@ -105,6 +105,56 @@ named by their ``+test=`` argument (``tb/pelmo_cpe_tb.sv``).
      - ``reset`` (reset in mid-traffic, ring header and ``w_sof`` in the
        first cycle after it, outputs checked in every reset cycle)
 
+1.1 Second review
+-----------------
+
+A second reading of the plan against the requirements gave the cases below.
+Each was run on the design as it then stood. DR-11 failed (run I1 in the
+run table) and was fixed, the other two held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-11
+     - high
+     - With each ML stage reading the registers when the frame start reaches
+       it (cycles 41 and 66), an N2 or threshold write 50 cycles after a
+       frame start changes ML2 within the frame already running, while ML1
+       keeps the old values. One frame is sliced two ways. A single copy
+       taken at ingress is not enough, because short frames put several
+       frame starts in flight.
+     - The ML settings are copied at a frame start, whose first block
+       carries a tag to both stages. No new copy is taken until the tag has
+       reached ML2, 65 cycles on (specification 10).
+     - ``settings`` (writes 50 cycles after a copy, on the copy's sampling
+       cycle and the one after, frame starts 64 and 65 cycles after a
+       copy); it fails on the earlier RTL with 706 mismatching cycles
+   * - DR-12
+     - medium
+     - If a stop waited for a frame start, a copy whose west input has lost
+       frame sync would stay running, and every table access would be
+       refused until reset.
+     - Already so: a stop takes effect in the cycle after the CONTROL write,
+       without a block or frame start (interface 5).
+     - ``runstop`` (stop with the west input idle, table read and write
+       answered, restart)
+   * - DR-13
+     - medium
+     - With ``e_valid`` cleared only from the pin, a one-cycle reset lets the
+       stage before the egress load an old block that leaves in the cycle
+       after the reset.
+     - Already so: the egress is cleared by the pin or ``rst_q``
+       (specification 12).
+     - ``reset`` (one-cycle reset with a full pipeline); with the egress
+       cleared from the pin alone, the run fails with an old block one
+       cycle after the reset
+
 2 Changes after the review
 ==========================
 
@@ -120,3 +170,7 @@ the pair and stopped its router. Buffers B and C moved out of the M7 bands,
 because the IR drop analysis draws each memory's current at the middle of
 its supply bars and a memory under a band could not be fed from M7. Both
 changes keep every interface, budget and the data-flow order of the plan.
+
+The settings copy of DR-11 was added after RTL freeze. It adds 114 flops
+(a 64-cycle tag line beside the frame start, the 42-bit copy and its hold
+counter) and keeps the outline, every interface and the latency.
