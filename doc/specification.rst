@@ -486,6 +486,11 @@ Utilization after the swap     52.15%           (cells + taps + memories) /
                                                 core
 =============================  ===============  ==============================
 
+The settings copy added after the freeze raised the utilization of the
+fixed outline to 52.77% (51,644 cells, 9,111 flops, run S4). The floorplan
+check holds the die to the frozen outline and the utilization to at most
+one point above the target.
+
 The die height is 13 times 8.64 µm, the least common multiple of the row
 height (0.27 µm) and the M4 and M6 track pitches. Copies that abut north to
 south therefore keep their side pins on the tracks of the copy above.
@@ -533,6 +538,9 @@ that they are not balanced on a tree of their own.
 15 RTL freeze
 =============
 
-The RTL was frozen with the outline of section 13. Its last change is commit
-``f8c4d10``.
+The RTL was frozen with the outline of section 13 at commit ``f8c4d10``.
 Later RTL changes need a reason from a report, a review or a failing test.
+The one change since is the settings copy of section 10 (commit
+``32ebe1a``), which fixes a case of the second review (design review,
+DR-11). It adds 114 flops and keeps the outline, every port and the
+latency.

@@ -47,6 +47,9 @@ proc area_um2 {master} {
 # ----------------------------------------------------------------------------
 check {abs($die_width / $die_height - $die_aspect) <= 0.005} \
     [format "die %.3f x %.3f um, aspect %.4f (target %.3f)" $die_width $die_height [expr {$die_width / $die_height}] $die_aspect]
+lassign $frozen_die frozen_width frozen_height
+check {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001} \
+    [format "die is the outline fixed at RTL freeze, %.3f x %.3f um" $frozen_width $frozen_height]
 
 set used 0.0
 set plain_flops 0
@@ -78,8 +81,10 @@ close $stream
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {$used / $core_area}]
 check {$components > 0} "$components components read after the scan swap"
-check {abs($utilization - $target_utilization) <= 0.005} \
-    [format "utilization after the scan swap %.2f%% (target %.1f%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+# The outline was sized to the target at RTL freeze. Cells that a later fix
+# adds raise the utilization of the fixed outline, by at most one point.
+check {$utilization >= $target_utilization - 0.005 && $utilization <= $target_utilization + 0.010} \
+    [format "utilization after the scan swap %.2f%% (target %.1f%%, at most one point above)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 check {$plain_flops == 0 && $scan_flops > 0} "$scan_flops flops swapped to SDFHx1, $plain_flops plain flops left"
 
 # ----------------------------------------------------------------------------
