@@ -635,9 +635,11 @@ def case_settings():
     write_at(copies[4] + 50, cpe.N1, 16)
     write_at(copies[4] + 54, cpe.THRESH_64QAM_MID, 30)
     write_at(copies[6], cpe.N2, 16)
+    write_at(copies[6] + 50, cpe.THRESH_64QAM_HIGH, 70)
     write_at(copies[7] + 1, cpe.THRESH_16QAM, 64)
     write_at(copies[8] + 1, cpe.N1, 4)
     write_at(copies[8] + 60, cpe.THRESH_64QAM_MID, 64)
+    write_at(copies[9] + 50, cpe.THRESH_64QAM_LOW, 40)
 
     # Then 64-block frames: the next frame start comes 64 cycles after a
     # copy and takes none, one that a bubble delays to 65 cycles takes one.
@@ -651,6 +653,8 @@ def case_settings():
     case.drive(tx, start + 128, start + 640, bubble=lambda c: c == bubble)
     write_at(start + 128 + 80, cpe.N2, 9)
     write_at(start + 128 + 90, cpe.THRESH_16QAM, 24)
+    write_at(start + 128 + 100, cpe.THRESH_64QAM_HIGH, 96)
+    write_at(start + 128 + 110, cpe.THRESH_64QAM_LOW, 32)
     case.at(start + 640 + cpe.LATENCY + 8)
     return case
 
