@@ -31,6 +31,20 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # one known load and drive
 buffer_ports -inputs -outputs
 
+# Rebuffering in timing repair can take a port's buffer out and leave the
+# port on logic (n_cfg_data[7] in run S4). The nets between the ports and
+# their buffers are therefore kept as they are from here on.
+set kept_port_nets 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$term getName] eq "clk"} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr kept_port_nets
+}
+puts "PLACE port nets kept: $kept_port_nets"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
