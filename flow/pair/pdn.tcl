@@ -153,13 +153,12 @@ foreach run $runs {
 }
 
 # ----------------------------------------------------------------------------
-# Column ends at the copies
+# Columns over the copies
 # ----------------------------------------------------------------------------
 # The grid stops its M9 columns short of the copies' obstruction. Each
-# column is drawn again from the die edge to the copy's edge, so that it
-# meets the copy's supply pin there.
-set south_edge [[[$block findInst $south_copy] getBBox] yMin]
-set north_edge [[[$block findInst $north_copy] getBBox] yMax]
+# column is drawn again over the whole die height, on top of the copies' own
+# M9 pins, and made a pin of the pair, so that the chip's bumps can feed the
+# copies directly.
 set m9 [$tech findLayer M9]
 foreach column $columns {
     lassign $column x width net_name
@@ -167,10 +166,12 @@ foreach column $columns {
     set swire [lindex [$net getSWires] 0]
     set x1 [expr {round($x * $dbu)}]
     set x2 [expr {round(($x + $width) * $dbu)}]
-    odb::dbSBox_create $swire $m9 $x1 [$die yMin] $x2 $south_edge STRIPE
-    odb::dbSBox_create $swire $m9 $x1 $north_edge $x2 [$die yMax] STRIPE
+    odb::dbSBox_create $swire $m9 $x1 [$die yMin] $x2 [$die yMax] STRIPE
+    set bpin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+    odb::dbBox_create $bpin $m9 $x1 [$die yMin] $x2 [$die yMax]
+    $bpin setPlacementStatus FIRM
 }
-puts "PDN M9 column ends joined: [llength $columns]"
+puts "PDN M9 columns over the copies: [llength $columns]"
 
 # ----------------------------------------------------------------------------
 # Figures and database

@@ -67,9 +67,9 @@ set tap_distance  25
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# The copies' M9 supply columns continue through the north and south
-# margins to the die edges. The margins get their own grid from the M1 rails
-# to M8, and an M9 pair in each side margin.
+# The pair's M9 supply columns lie on the copies' own and run the full die
+# height as its supply pins. The margins get their own grid from the M1
+# rails to M8, and an M9 pair in each side margin.
 set supply_nets    {VDD POWER VSS GROUND}
 set rail_width     0.018
 set m5_strap       {width 0.12  spacing 0.072 pitch 5.4  offset 1.0}
@@ -93,6 +93,47 @@ set clock_buffer   BUFx12f_ASAP7_75t_L
 set hold_margin    6
 set hold_buffer_percent 100
 set setup_margin   0
+
+# Clock arrival at the copies' registers, counted from the pair's clk port
+# at SS, late and early in ps: the block's own tree (about 200 and 172 ps to
+# its registers, run S5) plus the pair's clock buffer and its 56 um branch
+# to each copy (flat timing of run Q2 read 240 and 206 ps in all).
+set copy_register_arrival {late 235 early 205}
+
+# The port budgets of the locked limits, in ps: inputs and outputs by port
+# pattern, as in the pair's constraints
+set port_budgets {
+    input  {w0_* w1_* w_scan_en rst_n} 355
+    input  {n_*}                       320
+    output {e0_* e1_*}                 400
+    output {s_*}                       320
+}
+
+# Setup repair takes the port budgets from the copies' registers, and hold
+# at the ports is left to flat timing. Timed from the clk port, as the
+# constraints must be where a level has no register of its own, every input
+# would take some 230 ps of hold cells, which then break its setup from the
+# registers' real arrival (run Q2: -277 ps flat on w1_sof).
+proc time_ports_from_registers {} {
+    global copy_register_arrival port_budgets
+    set late  [dict get $copy_register_arrival late]
+    set early [dict get $copy_register_arrival early]
+    foreach {direction patterns budget} $port_budgets {
+        set ports [get_ports $patterns]
+        if {$direction eq "input"} {
+            set_input_delay -clock clk -max [expr {$budget + $late}] $ports
+        } else {
+            set_output_delay -clock clk -max [expr {$budget - $early}] $ports
+        }
+    }
+    set_false_path -hold -from [all_inputs -no_clocks]
+    set_false_path -hold -to   [all_outputs]
+
+    # The reset-to-valid feedthroughs can't meet both budgets behind the
+    # pair's own port buffers (signoff/pending), and a repair that fails on
+    # them gives up on every other path. They are left out of it.
+    set_false_path -setup -from [get_ports rst_n] -to [get_ports {e0_valid e1_valid s_cfg_valid}]
+}
 
 # Sub-unit buffers crowd the pins; the HB delay cells stay free for hold
 set dont_use_cells {*x1p*_ASAP7* *xp33_ASAP7* INVxp67_ASAP7* BUFx2_ASAP7* *_SL}
