@@ -60,6 +60,7 @@ check_placement -verbose
 # are read again with propagated clocks.
 set ::clock_tree_built 1
 read_sdc $::env(PAIR_SDC)
+time_ports_from_registers
 estimate_parasitics -placement
 
 repair_design

@@ -14,6 +14,9 @@ read_pair_corners
 read_db $layout_dir/3_place.odb
 set ::clock_tree_built 1
 read_sdc $::env(PAIR_SDC)
+
+time_ports_from_registers
+
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
