@@ -4,10 +4,13 @@
 # Run in sta from the project root: sta -no_init -exit scripts/check_pair_timing.tcl
 # Each mode and corner is timed twice, each in a session of its own: flat,
 # from both levels' routed netlists and parasitics, and from the block's
-# Liberty models as sign-off times the pair. The paths from copy 0 into
-# copy 1 must meet setup and hold in both, and the models may read no more
-# than the tolerance better than the flat result. Exits 1 on any miss, and on
-# any input that can't be read.
+# Liberty models as sign-off times the pair. The register paths from copy 0
+# into copy 1 must meet setup and hold in both, and the models may read no
+# more than the tolerance better than the flat result. The port paths must
+# meet setup and hold flat, where the budgets count from the mean clock
+# arrival at the copies' registers. The models hide those registers, so
+# their port figures are printed only. Exits 1 on any miss, and on any input
+# that can't be read.
 
 set root          [pwd]
 set script        [file normalize [info script]]
@@ -118,8 +121,8 @@ if {[info exists ::env(PAIR_TIMING_VIEW)]} {
     set ::clock_tree_built 1
     read_sdc [require_file $root/constraints/pelmo_pair.$mode.sdc]
 
-    proc worst {pins side} {
-        set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
+    proc worst {side args} {
+        set ends [find_timing_paths {*}$args -path_delay $side -group_path_count 1]
         if {![llength $ends]} {
             return none
         }
@@ -130,16 +133,43 @@ if {[info exists ::env(PAIR_TIMING_VIEW)]} {
         return [format %.1f [expr {$slack * 1e12}]]
     }
 
+    proc lower {args} {
+        set numbers [lsearch -all -inline -not $args none]
+        if {![llength $numbers]} {
+            return none
+        }
+        return [tcl::mathfunc::min {*}$numbers]
+    }
+
+    # Ring paths start at copy 0's registers, which the models show as the
+    # copy's clock pin. Port paths through copy 0 are left to the port rows.
+    if {$view eq "flat"} {
+        set launch {}
+        foreach pin [all_registers -clock_pins] {
+            if {[string match u_cpe0/* [get_full_name $pin]]} {
+                lappend launch $pin
+            }
+        }
+    } else {
+        set launch [get_pins u_cpe0/clk]
+    }
+
     foreach {group pattern} $groups {
         set pins [get_pins -quiet $pattern]
         if {![llength $pins]} {
             puts "FAIL  $view: no pin matches $pattern"
             exit 1
         }
-        puts "RING $group [worst $pins max] [worst $pins min]"
-        report_checks -through $pins -path_delay max -digits 1 -fields {slew cap} > $work/${group}_setup.rpt
-        report_checks -through $pins -path_delay min -digits 1 -fields {slew cap} > $work/${group}_hold.rpt
+        puts "RING $group [worst max -from $launch -through $pins] [worst min -from $launch -through $pins]"
+        report_checks -from $launch -through $pins -path_delay max -digits 1 -fields {slew cap} > $work/${group}_setup.rpt
+        report_checks -from $launch -through $pins -path_delay min -digits 1 -fields {slew cap} > $work/${group}_hold.rpt
     }
+
+    set inputs  [all_inputs -no_clocks]
+    set outputs [all_outputs]
+    puts "PORTS [lower [worst max -from $inputs] [worst max -to $outputs]] [lower [worst min -from $inputs] [worst min -to $outputs]]"
+    report_checks -from $inputs -path_delay min_max -digits 1 > $work/ports_from_inputs.rpt
+    report_checks -to $outputs -path_delay min_max -digits 1 > $work/ports_to_outputs.rpt
     puts "WORST [format %.1f [worst_slack -max]] [format %.1f [worst_slack -min]]"
     exit 0
 }
@@ -170,6 +200,8 @@ proc run_view {view mode corner} {
             dict set found fail $reason
         } elseif {[regexp {^RING (\S+) (\S+) (\S+)$} $line -> group setup hold]} {
             dict set found $group [list $setup $hold]
+        } elseif {[regexp {^PORTS (\S+) (\S+)$} $line -> setup hold]} {
+            dict set found ports [list $setup $hold]
         } elseif {[regexp {^WORST (\S+) (\S+)$} $line -> setup hold]} {
             dict set found worst [list $setup $hold]
         }
@@ -178,7 +210,7 @@ proc run_view {view mode corner} {
     if {$status && ![dict exists $found fail]} {
         dict set found fail "sta stopped: [lindex [split $message \n] 0] (see $log)"
     }
-    if {![dict exists $found worst] && ![dict exists $found fail]} {
+    if {!([dict exists $found worst] && [dict exists $found ports]) && ![dict exists $found fail]} {
         dict set found fail "no figures in $log"
     }
     return $found
@@ -231,6 +263,26 @@ foreach mode $modes {
                 puts "PASS  $row"
             }
         }
+        # Port budgets, judged flat only
+        lassign [dict get $results flat ports]  flat_setup  flat_hold
+        lassign [dict get $results model ports] model_setup model_hold
+        set row [format "%-5s %-2s %-4s  flat %7s %7s  model %7s %7s" \
+            $mode $corner ports $flat_setup $flat_hold $model_setup $model_hold]
+        set misses {}
+        foreach {name flat} [list setup $flat_setup hold $flat_hold] {
+            if {$flat eq "none"} {
+                lappend misses "no flat $name path timed"
+            } elseif {$flat < 0} {
+                lappend misses "flat $name slack negative"
+            }
+        }
+        if {[llength $misses]} {
+            puts "FAIL  $row  [join $misses {, }]"
+            incr failures
+        } else {
+            puts "PASS  $row"
+        }
+
         lassign [dict get $results flat worst]  flat_setup  flat_hold
         lassign [dict get $results model worst] model_setup model_hold
         puts [format "INFO  %-5s %-2s all   flat %7s %7s  model %7s %7s" \
@@ -242,5 +294,5 @@ if {$failures} {
     puts "check_pair_timing: $failures failures (reports in $report_dir)"
     exit 1
 }
-puts "check_pair_timing: ring setup and hold met flat and from the models, every mode and corner"
+puts "check_pair_timing: ring setup and hold met flat and from the models, port budgets met flat, every mode and corner"
 exit 0
