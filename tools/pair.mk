@@ -103,3 +103,10 @@ pair-signoff: pair-layout
 pair-timing:
 	FLOW_HOME=$(FLOW_HOME) PAIR_TIMING_VIEWS=$(PAIR_INPUTS) PAIR_TIMING_REPORTS=build/$(PAIR)/timing \
 	  $(STA) -no_init -no_splash -exit scripts/check_pair_timing.tcl
+
+# Stands in for the pair's M4.W.3 item (signoff/pending): every marker of the
+# pair's sign-off run must be an edge of a memory's landing pad.
+.PHONY: pair-pads
+pair-pads:
+	python3 scripts/check_pair_pads.py $(PAIR_LAYOUT_DIR)/final.gds \
+	  build/signoff/$(PAIR)/drc/violations.txt $(FLOW_HOME)/platforms/asap7/lef
