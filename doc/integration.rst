@@ -47,15 +47,23 @@ block's supplies.
 =================
 
 ``clk`` enters on the west edge. The block's clock tree is built to an
-insertion delay of at most 350 ps at SS (234.5 ps in run S2), so the chip
-balances its spine to the ``clk`` pin of each copy and the Liberty models give each port's timing
-against that pin.
+insertion delay of at most 350 ps at SS (230.6 ps in run S5), so the chip
+balances its spine to the ``clk`` pin of each copy and the Liberty models
+give each port's timing against that pin. Each model's arcs include the
+copy's own insertion. The port budgets count from the mean clock arrival at
+the copy's registers, so a level that times the copies from their models
+and has no register of its own must count them from that arrival too
+(about 235 ps after a two-copy level's ``clk`` port at SS, late), not from
+its ``clk`` port.
 
 ``rst_n`` is synchronous. The chip drives it from a register clocked by
 ``clk``, with the same 355 ps budget as the west symbol inputs, and holds it
 high during scan shift, as the shift constraints assume. ``e_valid`` and
 ``s_cfg_valid`` follow ``rst_n`` combinationally, so that no copy presents a
-transfer in a reset cycle.
+transfer in a reset cycle. This feedthrough takes about 89 ps of the
+108.8 ps that the 355 ps input and 400 ps output budgets leave, so a level
+above the copy has some 20 ps for its own buffers and wires on ``rst_n``
+and the valid outputs.
 
 4 Configuration ring
 ====================
@@ -70,7 +78,7 @@ bit is clear.
 ======
 
 Eight chains run from ``n_scan_in[k]`` to ``s_scan_out[k]`` and continue
-through the column like the ring. Each chain of a copy holds 1,124 or 1,125
-scan flops (run S2). Their QN-only flops invert at each stage, so a chain of odd
+through the column like the ring. Each chain of a copy holds 1,138 or 1,139
+scan flops (run S5). Their QN-only flops invert at each stage, so a chain of odd
 length inverts its data. ``w_scan_en`` is high during shift and opens every
 clock gate.

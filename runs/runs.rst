@@ -32,6 +32,15 @@ Q1     97eb168   pelmo_pair           n/a         n/a        n/a        n/a     
                  sign-off, no wire
 Q2     65f8435   pelmo_pair           -40.7       -82.6      -116.5     n/a       0      n/a
                  sign-off, routed
+I1     78ee17a   bench, second        n/a         n/a        n/a        n/a       n/a    n/a
+                 review's cases
+S4     6002597   sign-off, settings   +10.8       0          +10.1      4         0      8,241.3
+                 copy
+S5     df57db5   sign-off, recorded   +13.3       0          +8.6       4         0      8,241.1
+Q3     3585f0e   pelmo_pair, stopped  -104.2      n/a        -136.2     n/a       0      n/a
+                 after timing
+Q4     a0d0aed   pelmo_pair           -38.0       -1,240     -132.7     n/a       0      n/a
+                 sign-off
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -49,3 +58,16 @@ S3 repeated S2's sign-off with ``--record`` on the same layout and gave
 "Runs Q1 and Q2: sign-off of pelmo_pair"): Q1 had no wire of its own and
 stopped in extraction, and Q2 routed clean but missed its port budgets and
 its IR share. Q2's setup and hold are those of the pair's ports.
+
+I1 ran the second review's cases on the RTL of ``78ee17a`` (run record "Run
+I1: bench cases of the second review"): the settings run failed, and the
+settings copy that followed passes it. S4 took the copy to sign-off and
+failed only on a port that repair had left without its buffer; S5, with the
+port nets kept, gave ``SIGNOFF PASS`` for ``pelmo_cpe`` (run record "Runs
+S4 and S5: sign-off with the settings copy").
+
+Q3 and Q4 are the pair's runs with the block of S5 (run record "Runs Q3 and
+Q4: pelmo_pair, second pass"). The pair's supply pins now cover the copies'
+straps, and its repair times the ports from the copies' registers. Q4's
+setup and hold are those of the pair's ports as the models give them from
+the ``clk`` port; flat, only the reset-to-valid feedthroughs miss (-33.9 ps).
