@@ -193,16 +193,30 @@ def case_workload():
     case = PairCase("workload", 201)
     tables = [gen.pattern(32, gen.HYBRID, 5, case.rng),
               gen.pattern(24, gen.HYBRID, 18, case.rng)]
+    # Copy 1's symbols are scaled up, so that its rotators saturate
     channels = [gen.Channel(case.copy[0].rng, 0.35, 0.02, 2.0, phase_deg=100.0),
-                gen.Channel(case.copy[1].rng, 0.45, -0.03, 2.5, phase_deg=-140.0)]
+                gen.Channel(case.copy[1].rng, 0.45, -0.03, 2.5, phase_deg=-140.0, scale=1.3)]
     settings = [(0, cpe.FRAME_BLOCKS, 31), (0, cpe.N1, 12), (0, cpe.N2, 6),
+                (0, cpe.THRESH_64QAM_LOW, 30), (0, cpe.THRESH_64QAM_HIGH, 92),
                 (1, cpe.FRAME_BLOCKS, 23), (1, cpe.N1, 10), (1, cpe.N2, 14),
-                (1, cpe.THRESH_16QAM, 60), (1, cpe.THRESH_64QAM_MID, 62)]
+                (1, cpe.THRESH_16QAM, 60), (1, cpe.THRESH_64QAM_MID, 62),
+                (1, cpe.THRESH_64QAM_HIGH, 100)]
     t0 = case.setup(tables, settings)
     stop = t0 + 2010
+
+    # An early frame start in copy 1 clears its pilot history mid-stream
+    early = t0 + 1 + 23 * 24 + 11
     for k in range(COPIES):
         tx = gen.Transmitter(tables[k], len(tables[k]) - 1, channels[k], case.copy[k].rng)
-        case.copy[k].drive(tx, t0 + 3 * k, stop)
+        force = {early} if k == 1 else set()
+        case.copy[k].drive(tx, t0 + 3 * k, stop, force_sof=force)
+
+    # Settings written while frames run, each copy on its own
+    t = case.setting(t0 + 400, cpe.N2, 10, hops=0)
+    t = case.setting(t + 1, cpe.THRESH_64QAM_HIGH, 84, hops=0)
+    t = case.setting(t0 + 800, cpe.THRESH_16QAM, 52, hops=1)
+    t = case.setting(t0 + 1200, cpe.N1, 6, hops=0)
+    t = case.setting(t + 1, cpe.THRESH_64QAM_HIGH, 108, hops=1)
     case.length(stop + cpe.LATENCY + 8)
     return case
 
@@ -228,6 +242,10 @@ def case_ring():
                           "broadcast FRAME_BLOCKS in copy 1", data_is(15), 2)
     t = case.send_watched(t + 1, gen.register_read(cpe.ID, hops=1), "ID copy 1",
                           data_is(0xCE01), 2)
+    t = case.send_watched(t + 1, gen.register_read(0x48), "address 0x48 not in the map",
+                          data_is(0), 2)
+    t = case.send_watched(t + 1, gen.register_read(0x85, hops=1), "address 0x85 not in the map",
+                          data_is(0), 2)
 
     # broadcast write and read
     t = case.send_watched(t + 1, gen.register_write(cpe.N2, 12, broadcast=1),
