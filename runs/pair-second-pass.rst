@@ -89,3 +89,33 @@ The hold misses from the models and the output setup misses of the copies'
 data outputs come from the reference that the command must use at this
 level, and are listed with ``tool:`` in ``signoff/pending``. The
 feedthroughs' miss is the pair's own and stays open.
+
+4 Mutants at the pair
+=====================
+
+Q4 also failed ``mutants`` (83.3% of the draw caught, at least 85%). The
+pair's three runs never changed a setting while frames ran, left both
+copies' high 64QAM thresholds at their reset value, never saturated a
+rotator and never read an address outside the register map, so survivors
+3 (a rotator's saturation), 28 and 96 (the settings copy's reset and clock
+gate) and 31 (the decode of THRESH_64QAM_HIGH) went unseen. The workload
+now writes settings mid-stream with those thresholds off their reset
+values, scales copy 1's symbols up and gives copy 1 an early frame start,
+and the ring run reads addresses 0x48 and 0x85. A run of ``lock``,
+``design``, ``bench``, ``mutants`` and ``coverage`` on those runs
+(``build/signoff/pair_test``, commit ``369f193``) passed, with three
+survivors left:
+
+.. code-block:: text
+
+   survivor 12 (all): rtl/cpe_sincos.sv:47: bit 8 of '-falling' stuck at 0, in u_cpe1.u_rot_out
+   survivor 13 (all): rtl/cpe_clock_gate.sv:12: scan_en stuck at 1 at pin SE of u_cpe1.u_pattern.u_read_gate.u_icg
+   survivor 106 (control): rtl/cpe_pilot.sv:228: 'write_index[3:0] == 4'(entry)' stuck at 1, in u_cpe1.u_pilot.store_valid
+
+These three have no better test yet. Survivor 106 likely needs an
+off-grid pilot table like the block's ``grid`` run, and 12 a residual phase
+in a range that the pair's channels don't reach; neither was tried against
+the block's runs. Survivor 13 holds the pattern table's read clock gate
+open. The read register then also loads after a table write or while the
+memory is idle, but the ring node uses it only at the data words of a
+table read, which that read has loaded; this is reasoned, not proved.

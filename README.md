@@ -13,15 +13,12 @@ about 51,000 standard cells and four SRAM macros.
 ![Routed pelmo_cpe](doc/images/pelmo_cpe_routed.png)
 
 **Status: not signed off.** The block `pelmo_cpe` is signed off at its own
-level: run S3 (`signoff run signoff/pelmo_cpe.toml --record` on commit
-`4a75520`) gave `SIGNOFF PASS`, and the project's own checks pass on the same
-layout. The two-copy level `pelmo_pair` is routed but fails its port budgets,
-its share of the IR drop and one DRC rule, so the design as a whole is not
-signed off;
-its items stand in `signoff/pending`. The figures below come from runs S2
-and S3 on commits `329093d` and `4a75520`, whose layout and sign-off inputs
-are the same. Later commits change documents, comments and make target names
-only.
+level: run S5 (`signoff run signoff/pelmo_cpe.toml --record` on the content
+of commit `df57db5`) gave `SIGNOFF PASS`, and the project's own checks pass
+on the same layout. The two-copy level `pelmo_pair` fails its port timing
+and one DRC rule, so the design as a whole is not signed off; its items
+stand in `signoff/pending`. Block figures below come from run S5, pair
+figures from run Q4 (commit `a0d0aed`, see `runs/runs.rst`).
 
 ## Targets and results
 
@@ -30,30 +27,32 @@ Each figure names the run that made it (`runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C with 5% OCV | 0.8888 ns | setup slack +12.2 ps | S2 and S3, sign-off |
-| Hold at FF | 0 ps | +10.1 ps | S2, sign-off |
-| Scan shift mode (100 MHz) | met | setup +4,512 ps, hold +10.1 ps | S2, sign-off |
-| Throughput | 4 symbols/cycle | 4.000 | S2, bench |
-| Latency, every format and window | at most 96, fixed | 92 in every run, spread 0 | S2, bench |
-| Insertion delay at SS | at most 350 ps | 234.5 ps (own check), 192 ps mean (sign-off) | S2 |
-| Clock skew | at most 80 ps | 30.2 ps over registers and memories (own check) | S2 |
-| SLVT share | at most 35% | 8.3% | S2, own check |
-| Outline | 1.4 : 1 at 52% | 157.248 x 112.320 um, 52.15% after scan swap | S2 |
-| Static IR drop | at most 1.5% per rail | 0.84% (5.9 mV) | S2, sign-off |
-| Routing | M1 to M7, M7 bands free | 0 router violations, bands free | S2 |
-| DRC and LVS | clean | 0 markers beyond stock, LVS pass | S2, sign-off |
-| Cells | estimate 50,000 | 50,875 synthesized (2 estimate points) | T1, S2 |
-| Mutants | 85% and 70% | 93.3% and 100% | S2, sign-off |
-| Coverage | 90% lines and branches | 99.8% and 99.2% | S2, sign-off |
-| Views against the routed block | within 3% | within 3% at TT and FF; 5 of 586 figures at SS above 3% by under 0.05 ps | S2, own check |
-| Pin mates | within one track | 93 pairs, offset 0 | S2, own check |
-| Pair meets setup and hold on the ring from the models | met | open: ring-group rows of the own check fail, see below | Q2 |
+| Clock at SS, 0.63 V, 100 C with 5% OCV | 0.8888 ns | setup slack +13.3 ps | S5, sign-off |
+| Hold at FF | 0 ps | +8.6 ps | S5, sign-off |
+| Scan shift mode (100 MHz) | met | setup +4,532 ps, hold +8.6 ps | S5, sign-off |
+| Throughput | 4 symbols/cycle | 4.000 | S5, bench |
+| Latency, every format and window | at most 96, fixed | 92 in every run, spread 0 | S5, bench |
+| Insertion delay at SS | at most 350 ps | 230.6 ps (own check), 185 ps mean (sign-off) | S5 |
+| Clock skew | at most 80 ps | 36.9 ps over registers and memories (own check) | S5 |
+| SLVT share | at most 35% | 8.9% | S5, own check |
+| Outline | 1.4 : 1 at 52% | 157.248 x 112.320 um, fixed at RTL freeze (52.15%); 52.77% after the settings copy | S5 |
+| Static IR drop | at most 1.5% per rail | 0.84% (5.9 mV) | S5, sign-off |
+| Routing | M1 to M7, M7 bands free | 0 router violations, bands free | S5 |
+| DRC and LVS | clean | 0 markers beyond stock, LVS pass | S5, sign-off |
+| Cells | estimate 50,000 | 51,644 synthesized (2 estimate points) | S5 |
+| Mutants | 85% and 70% | 90.0% and 100% | S5, sign-off |
+| Coverage | 90% lines and branches | 99.8% and 99.2% | S5, sign-off |
+| Views against the routed block | within 3% | within 3% at SS, TT and FF | S5, own check |
+| Pin mates | within one track | 93 pairs, offset 0 | S5, own check |
+| Pair: ring from copy 0 into copy 1 | setup and hold met | met flat and from the models, every mode and corner | Q4, own check |
+| Pair: IR drop share | at most 0.5% per rail | 0.20% on VDD, 0.22% on VSS | Q4, sign-off |
+| Pair: port budgets | met | open: hold from the models, feedthrough flat -33.9 ps | Q4 |
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | sign-off of the RTL: lock, design description, the eleven bench runs, mutants and coverage |
+| `make test` | sign-off of the RTL: lock, design description, the twelve bench runs, mutants and coverage |
 | `make ci` | what CI runs (`.ci/run`): the test, synthesis to global placement, equivalence of the placed netlist, the early constraint checks of both levels and the floorplan checks |
 | `make backend` | synthesis to routed GDS, timing reports and hand-off views of `pelmo_cpe` |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
@@ -80,36 +79,42 @@ command `signoff`, which judges every level. Build results go to `build/`.
 
 ## Closed and open
 
-Closed: the specification, model, RTL and bench (eleven runs, all passing),
+Closed: the specification, model, RTL and bench (twelve runs, all passing),
 constraints of both modes, synthesis and its equivalence proof, the
 floorplan with scan, the power grid, the clock tree, routing, the ECO stage,
-extraction, GDS, the hand-off views, and a sign-off run of `pelmo_cpe` in
-which every check passed but the record of figures (S2). The project's own
-checks pass on the same layout: floorplan and pin mates, clock insertion and
-skew, SLVT share, free M7 bands, scan shift through all eight chains,
-four-state reset and view accuracy.
+extraction, GDS, the hand-off views, and `SIGNOFF PASS` of `pelmo_cpe`
+(S5). The project's own checks pass on the same layout: floorplan and pin
+mates, clock insertion and skew, SLVT share, free M7 bands, scan shift
+through all eight chains, four-state reset and view accuracy. The three
+cases of the second design review (DR-11 to DR-13) are in the review table;
+DR-11 changed the RTL after freeze (the settings copy, run I1).
 
 Open, with their rows in `signoff/pending`:
 
-- `pelmo_pair` times its ports from its own `clk` pin, because its registers
-  lie inside the copies' timing models, while each model's arcs include the
-  copy's clock insertion of about 200 ps. Input hold and the reset-to-valid
-  feedthroughs therefore fail at the pair (worst hold -116.5 ps, setup
-  -40.7 ps at SS in run Q2), and the hold cells that the pair adds for
-  `rst_n` cost the feedthrough its setup.
-- The pair's IR drop is 2.24% on VDD against its 0.5% share (run Q2): its
-  supply pins are stubs at its edges, and the analysis draws each copy's
-  63.8 mW at one point of the copy's M9 pins.
-- The pair's DRC shows 97 markers of M4.W.3 near the line where the copies
-  abut, not yet diagnosed, and its levels check read the block's run S2,
-  which failed only its record (S3, the recorded repeat, passed).
-- The flat timing of the pair (own check) fails on paths from `rst_n`
-  through copy 0's `s_cfg_valid` into copy 1, which carry those hold cells.
+- `pelmo_pair` port timing. The sign-off command counts port budgets from
+  the mean clock arrival at the registers but leaves hardened blocks out,
+  so at the pair, whose registers all lie inside the copies' models, it
+  counts from the `clk` port, about 235 ps ahead of the copies' registers.
+  Input hold then fails on every port (-132.7 ps at SS in Q4) and some copy
+  outputs miss setup (-38.0 ps). These rows start with `tool:`; flat timing
+  of both routed netlists, which counts from the copies' registers
+  (`scripts/check_pair_timing.tcl`), stands in and meets hold on every port
+  and setup and hold on the ring.
+- The reset-to-valid feedthroughs of the pair miss setup flat by 33.9 ps:
+  the copy's own feedthrough takes 89 ps of the 108.8 ps that the 355 ps
+  input and 400 ps output budgets leave, and the pair's required port
+  buffers and its reset branches take 55 ps more. The pair's budgets leave
+  no room for its own buffers on this path.
+- The pair's DRC shows 97 markers of M4.W.3 (`tool:`): each is an edge of a
+  memory's M4 landing pad inside a copy, which the block's own sign-off
+  merges with the memory's LEF pins and the pair's does not.
+  `scripts/check_pair_pads.py` (`make pair-pads`) stands in.
+- `pelmo_pair` has no recorded row in `runs/signoff.csv`.
 
 `make signoff` rebuilds both levels and runs every check. It was not run in
 one piece from a clean checkout; its stages and checks were run one by one
-for runs S2, S3 and Q2 (`runs/runs.rst`), and CI (`.ci/run`) passed on a clean
-clone of commit `88e8356` in 8.5 minutes with an empty HOME.
+for runs S5 and Q4 (`runs/runs.rst`). CI (`.ci/run`) passed on a clean
+clone of commit `61e0345` in 7.3 minutes with an empty HOME.
 
 The sign-off command is `signoff` (run `signoff help`), installed on the
 build machine; only its `SIGNOFF PASS` counts as signed off.
