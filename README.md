@@ -8,7 +8,7 @@ with a pilot-aided stage and two decision-directed maximum-likelihood
 stages, and hands the four derotated symbols with their format tags to the
 demapper on its east edge 92 cycles later. Thirty-two copies abut in a
 column and share a configuration ring from north to south. The block holds
-about 51,000 standard cells and four SRAM macros.
+about 52,000 standard cells and four SRAM macros.
 
 ![Routed pelmo_cpe](doc/images/pelmo_cpe_routed.png)
 
