@@ -41,6 +41,9 @@ Q3     3585f0e   pelmo_pair, stopped  -104.2      n/a        -136.2     n/a     
                  after timing
 Q4     a0d0aed   pelmo_pair           -38.0       -1,240     -132.7     n/a       0      n/a
                  sign-off
+M1     61e0345   make signoff on a    +13.3       0          +8.6       4         0      8,241.1
+                 clean clone, both
+                 levels
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -71,3 +74,13 @@ Q4: pelmo_pair, second pass"). The pair's supply pins now cover the copies'
 straps, and its repair times the ports from the copies' registers. Q4's
 setup and hold are those of the pair's ports as the models give them from
 the ``clk`` port; flat, only the reset-to-valid feedthroughs miss (-33.9 ps).
+
+M1 is ``make signoff`` in one piece on a clean clone of ``61e0345``, after
+its CI run, in 84 minutes. It rebuilt both levels to GDS and gave
+``SIGNOFF PASS`` for ``pelmo_cpe``, whose figures matched S5's recorded row
+(``record``, 18 of 18), and ``SIGNOFF OPEN`` for ``pelmo_pair`` with 25
+checks passed and ``slack``, ``drc`` and ``record`` open, each under its row
+in ``signoff/pending``. The pair's figures equalled Q4's. Of the project's
+own checks, all passed but ``pair-timing``, which failed on the
+reset-to-valid feedthroughs at SS (-33.9 ps) and TT (-0.6 ps); the target
+exited 2. The table's figures for M1 are the block's.

@@ -111,10 +111,12 @@ Open, with their rows in `signoff/pending`:
   `scripts/check_pair_pads.py` (`make pair-pads`) stands in.
 - `pelmo_pair` has no recorded row in `runs/signoff.csv`.
 
-`make signoff` rebuilds both levels and runs every check. It was not run in
-one piece from a clean checkout; its stages and checks were run one by one
-for runs S5 and Q4 (`runs/runs.rst`). CI (`.ci/run`) passed on a clean
-clone of commit `61e0345` in 7.3 minutes with an empty HOME.
+`make signoff` rebuilds both levels and runs every check. Run M1 ran it in
+one piece on a clean clone of commit `61e0345` (84 minutes): `SIGNOFF PASS`
+for `pelmo_cpe` with the figures of S5, `SIGNOFF OPEN` for `pelmo_pair`
+with only its listed items open, and every own check passing but
+`pair-timing`, which fails on the feedthroughs as listed. CI (`.ci/run`)
+passed on the same clean clone in 7.3 minutes with an empty HOME.
 
 The sign-off command is `signoff` (run `signoff help`), installed on the
 build machine; only its `SIGNOFF PASS` counts as signed off.
