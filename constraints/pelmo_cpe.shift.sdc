@@ -16,11 +16,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable held high: every clock gate is open and the chains shift.
 set_case_analysis 1 [get_ports w_scan_en]
 
-# Reset held inactive while the chains shift, as the tester drives it. The
-# outputs e_valid and s_cfg_valid are gated by the reset pin, and half the
-# period on each side leaves that pin-to-pin path no time in this mode.
-set_case_analysis 1 [get_ports rst_n]
-
 # ----------------------------------------------------------------------------
 # Drive and load between abutted copies
 # ----------------------------------------------------------------------------

@@ -18,11 +18,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # from copy 0 into copy 1.
 set_case_analysis 1 [get_ports w_scan_en]
 
-# Reset held inactive while the chains shift, as the tester drives it. Each
-# copy gates e_valid and s_cfg_valid with the reset pin, and half the period
-# on each side leaves that pin-to-pin path no time in this mode.
-set_case_analysis 1 [get_ports rst_n]
-
 # ----------------------------------------------------------------------------
 # Drive and load at the column's neighbours
 # ----------------------------------------------------------------------------

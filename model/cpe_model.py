@@ -45,7 +45,7 @@ REGISTER_RESET = {
     THRESH_64QAM_LOW:  0x0020,
     THRESH_64QAM_MID:  0x0040,
     THRESH_64QAM_HIGH: 0x0060,
-    STATUS:            0x0000,
+    STATUS:            0x0004,
 }
 
 REGISTER_MASK = {
@@ -61,6 +61,7 @@ REGISTER_MASK = {
 
 STATUS_EARLY = 0x1
 STATUS_GRID  = 0x2
+STATUS_RESET = 0x4
 
 OP_REGISTER_READ  = 0
 OP_REGISTER_WRITE = 1
@@ -241,6 +242,7 @@ class RingNode:
         self.reset()
 
     def reset(self):
+        self.synced = False
         self.in_packet = False
         self.mode = None
         self.index = 0
@@ -271,6 +273,12 @@ class RingNode:
             return data | (1 << 8)
         self.mode = operation
         return data
+
+    def forwards(self, valid, sop):
+        # after a reset, words are dropped up to the next header
+        if valid and sop:
+            self.synced = True
+        return valid and self.synced
 
     def step(self, valid, sop, eop, data, model):
         if not valid:
@@ -395,11 +403,9 @@ class PelmoCpe:
 
             self.history[c] = dict(self.registers)
 
+            valid_out = int(self.ring.forwards(word["n_valid"], word["n_sop"]))
             data = self.ring.step(word["n_valid"], word["n_sop"], word["n_eop"],
                                   word["n_data"], self)
-            valid_out = word["n_valid"]
-            if c + 1 < cycles and not stimulus[c + 1]["rst_n"]:
-                valid_out = 0
             ring_out[c + 1] = (valid_out, word["n_sop"], word["n_eop"], data)
 
             # The specification leaves open the cycle in which STATUS sets, so the
@@ -413,7 +419,7 @@ class PelmoCpe:
             # register updates take effect in the next cycle
             for address, value in self.register_writes:
                 if address == STATUS:
-                    self.status_clear |= value & 0x3
+                    self.status_clear |= value & 0x7
                 elif address in REGISTER_MASK:
                     self.registers[address] = value & REGISTER_MASK[address]
                 self.setting_writes.append((c, address))
@@ -529,8 +535,10 @@ class PelmoCpe:
             self.ml_stage(segment, "pilot_out", "ml1_out", N1)
             self.ml_stage(segment, "ml1_out", "ml2_out", N2)
             for block in blocks:
+                # the outputs are registers, so a block launched before the
+                # first reset cycle still shows in it
                 out_cycle = block["cycle"] + LATENCY
-                if out_cycle >= min(segment["end"], cycles):
+                if out_cycle >= cycles or out_cycle > segment["end"]:
                     continue
                 fmt = sum(tag << (2 * k) for k, tag in enumerate(block["tags"]))
                 outputs[out_cycle].update({
@@ -646,7 +654,8 @@ def main():
     expected = read_hex(folder / "expected.hex")
     mismatches = 0
     for c, (got, want) in enumerate(zip(words, expected)):
-        mask = (1 << 96) - 1 if stimulus[c]["rst_n"] else (1 | 1 << 74)
+        first_reset = c > 0 and stimulus[c - 1]["rst_n"]
+        mask = (1 << 96) - 1 if stimulus[c]["rst_n"] or first_reset else (1 | 1 << 74)
         if (got ^ want) & mask:
             mismatches += 1
             if mismatches <= 10:

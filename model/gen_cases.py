@@ -181,6 +181,7 @@ class Case:
         self.ring_free = 0
         self.notes = []
         self.exact_settings = False
+        self.ring_in_reset = False
 
     def at(self, c):
         while len(self.cycles) <= c:
@@ -251,6 +252,8 @@ def check_case(case, model):
     stimulus = case.cycles
 
     for c, cycle in enumerate(stimulus):
+        if case.ring_in_reset:
+            break
         if not cycle["rst_n"] and (cycle["n_valid"] or cycle["n_sop"] or cycle["n_eop"]
                                    or cycle["n_data"]):
             problems.append(f"ring not idle in reset cycle {c}")
@@ -514,8 +517,76 @@ def case_ring():
     t = case.send(t + 3, table_read(5))
     t = case.send(t + 1, table_read(6))
     t = case.send(t + 1, table_read(7))
-    case.at(t + 20)
+
+    # resets on the ring
+    case.at(ring_resets(case, t + 20, table))
     return case
+
+
+def ring_resets(case, t, table):
+    case.ring_in_reset = True
+
+    # One-cycle reset, then a write and a read of this copy from the first
+    # cycle after it, each answered in full
+    t = case.send(t + 2, register_write(cpe.STATUS, cpe.STATUS_RESET))
+    t = case.send(t + 1, register_read(cpe.STATUS))
+    short_reset = t + 6
+    case.reset(short_reset, 1)
+    case.ring_free = short_reset + 1
+    t = case.send(short_reset + 1, register_write(cpe.N2, 11))
+    t = case.send(t, register_read(cpe.N2))
+    t = case.send(t + 1, register_read(cpe.STATUS))
+    t = case.send(t + 1, register_write(cpe.STATUS, cpe.STATUS_RESET))
+
+    # Words presented during a long reset never leave, and neither does the
+    # rest of a packet whose header fell inside it
+    long_reset = t + 8
+    case.reset(long_reset, 6)
+    case.ring_free = long_reset
+    case.send(long_reset, register_read(cpe.N1, hops=3))
+    case.ring_free = long_reset + 3
+    t = case.send(long_reset + 3, register_read(cpe.N2, extra=(0x1357, 0x2468, 0x9ABC)))
+    t = case.send(t + 1, register_read(cpe.N1))
+
+    # A table write forwarded to the copy below, cut by a one-cycle reset:
+    # no word leaves until the next header
+    words = [0x10203040 + 0x01010101 * k for k in range(6)]
+    forwarded = table_write(40, words, hops=1)
+    start = t + 6
+    case.send(start, forwarded)
+    cut = start + 5
+    case.reset(cut, 1)
+    case.at(cut).update(n_valid=0, n_sop=0, n_eop=0, n_data=0)
+    case.ring_free = start + len(forwarded)
+    t = case.send(case.ring_free + 1, register_read(cpe.N1, hops=1))
+    t = case.send(t + 1, register_write(cpe.STATUS, cpe.STATUS_RESET))
+
+    # A table write to this copy, stopped, cut by a reset: the packet returns
+    # without its tail, run is set again and STATUS shows the reset
+    t = case.send(t + 2, register_write(cpe.CONTROL, 0))
+    start = t + 2
+    own = table_write(2, [0xCAFE0000 + k for k in range(8)])
+    case.send(start, own)
+    cut = start + 7
+    case.reset(cut, 3)
+    for c in range(cut, cut + 3):
+        case.at(c).update(n_valid=0, n_sop=0, n_eop=0, n_data=0)
+    case.ring_free = start + len(own)
+    t = case.send(case.ring_free + 1, register_read(cpe.STATUS))
+    t = case.send(t + 1, register_read(cpe.CONTROL))
+    t = case.send(t + 1, register_write(cpe.STATUS, cpe.STATUS_RESET))
+    t = case.send(t + 1, register_read(cpe.STATUS))
+
+    # Traffic again, after the table is loaded in full
+    tx = Transmitter(table, 15, Channel(case.rng, 0.3, 0.02, 2.0, phase_deg=30.0), case.rng)
+    t = case.send(t + 1, register_write(cpe.CONTROL, 0))
+    t = case.send(t + 1, table_write(0, table))
+    t = case.send(t + 1, register_write(cpe.FRAME_BLOCKS, 15))
+    t = case.send(t + 1, register_write(cpe.CONTROL, 1))
+    t0 = t + 4
+    case.drive(tx, t0, t0 + 300, force_sof={t0})
+    case.send(t0 + 100, register_read(cpe.N2))
+    return t0 + 300 + cpe.LATENCY + 8
 
 
 def case_reset():

@@ -390,6 +390,39 @@ def case_reset():
     t = case.send_watched(t + 1, gen.register_read(cpe.CONTROL, hops=1),
                           "run set after reset", data_is(1), 2)
     t = case.send(t + 1, [(1, 0, 0, 0x6666), (1, 0, 1, 0x0123)])
+
+    # A table write to copy 1 cut by a one-cycle reset: copy 0 forwards no
+    # word of it after the reset, and copy 1's STATUS shows the reset. The
+    # words are the table's own, so traffic can run on afterwards.
+    for copy in case.copy:
+        copy.ring_in_reset = True
+    t = case.send(stop + cpe.LATENCY + 8, gen.register_write(cpe.CONTROL, 0, broadcast=1))
+    t = case.send(t + 1, gen.register_write(cpe.STATUS, cpe.STATUS_RESET, broadcast=1))
+    t = case.send_watched(t + 1, gen.register_read(cpe.STATUS, hops=1),
+                          "STATUS copy 1 cleared", data_is(0), 2)
+    cut_write = gen.table_write(64, table[64:70], hops=1)
+    start = t + 2
+    case.send(start, cut_write)
+    cut = start + 6
+    case.reset(cut, 1)
+    case.ring.at(cut).update(n_valid=0, n_sop=0, n_eop=0, n_data=0)
+    case.ring.ring_free = start + len(cut_write) + 1
+    t = case.send_watched(case.ring.ring_free, gen.register_read(cpe.STATUS, hops=1),
+                          "STATUS copy 1 after the cut write", data_is(cpe.STATUS_RESET), 2)
+    t = case.send_watched(t + 1, gen.register_read(cpe.CONTROL, hops=1),
+                          "run set after the cut write", data_is(1), 2)
+
+    # A one-cycle reset in traffic, with a ring read from the cycle after it
+    t1 = t + 10
+    short_reset = t1 + 300
+    stop = short_reset + 300
+    for k in range(COPIES):
+        tx = gen.Transmitter(table, 255, channels[k], case.copy[k].rng)
+        case.copy[k].drive(tx, t1 + k, stop, force_sof={t1 + k, short_reset + 1})
+    case.reset(short_reset, 1)
+    case.ring.ring_free = short_reset + 1
+    t = case.send_watched(short_reset + 1, gen.register_read(cpe.N2, hops=1),
+                          "N2 copy 1 after the one-cycle reset", data_is(8), 2)
     case.length(stop + cpe.LATENCY + 8)
     return case
 

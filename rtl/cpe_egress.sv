@@ -17,7 +17,8 @@ module cpe_egress (
 );
 
   // Either reset empties the output, so no block in flight when the pin
-  // falls can leave after it.
+  // falls can leave after it. The outputs are plain registers, so in the
+  // first reset cycle they still show the block launched before it.
   logic        leave;
   logic        valid_q;
   logic        sof_q;
@@ -33,8 +34,7 @@ module cpe_egress (
     data_q  <= leave ? in_data : 64'd0;
   end
 
-  // The pin masks e_valid in the first reset cycle too.
-  assign e_valid = valid_q & pin_rst_n;
+  assign e_valid = valid_q;
   assign e_sof   = sof_q;
   assign e_fmt   = fmt_q;
   assign e_data  = data_q;

@@ -87,16 +87,18 @@ module cpe_registers (
   // ==========================================================================
 
   // A bit set by the datapath in the cycle of a clearing write stays set.
-  logic [1:0] status;
-  logic [1:0] status_clear;
+  // Reset sets bit 2, so that software can see a reset that cut a table
+  // load after it cleared the bit.
+  logic [2:0] status;
+  logic [2:0] status_clear;
 
-  assign status_clear = (write_enable && address == ADDRESS_STATUS) ? write_data[1:0] : 2'b00;
+  assign status_clear = (write_enable && address == ADDRESS_STATUS) ? write_data[2:0] : 3'b000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status <= 2'b00;
+      status <= 3'b100;
     end else begin
-      status <= (status & ~status_clear) | {set_grid_error, set_early};
+      status <= (status & ~status_clear) | {1'b0, set_grid_error, set_early};
     end
   end
 
@@ -115,7 +117,7 @@ module cpe_registers (
       ADDRESS_THRESH_64QAM_LOW:  read_data = {8'd0, thresh_64qam_low};
       ADDRESS_THRESH_64QAM_MID:  read_data = {8'd0, thresh_64qam_mid};
       ADDRESS_THRESH_64QAM_HIGH: read_data = {8'd0, thresh_64qam_high};
-      ADDRESS_STATUS:            read_data = {14'd0, status};
+      ADDRESS_STATUS:            read_data = {13'd0, status};
       default:                   read_data = 16'd0;
     endcase
   end

@@ -180,6 +180,7 @@ module cpe_ring_node (
 
   logic [15:0] word_out;
   logic        valid_q;
+  logic        synced;
 
   always_comb begin
     word_out = in_data;
@@ -196,18 +197,22 @@ module cpe_ring_node (
     end
   end
 
+  // After a reset the node drops every word up to the next header, so the
+  // tail of a packet cut by the reset never reaches the copy below without
+  // its header. A copy held in reset stops the ring at itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      synced  <= 1'b0;
       valid_q <= 1'b0;
     end else begin
-      valid_q <= in_valid;
+      synced  <= synced | header;
+      valid_q <= in_valid & (synced | in_sop);
     end
     out_sop  <= in_sop;
     out_eop  <= in_eop;
     out_data <= word_out;
   end
 
-  // The pin masks the output in the first reset cycle too.
-  assign out_valid = valid_q & rst_n;
+  assign out_valid = valid_q;
 
 endmodule

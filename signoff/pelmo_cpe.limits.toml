@@ -86,3 +86,9 @@ figure = "die_aspect"
 value  = "die_width_um / die_height_um"
 min    = 1.395
 max    = 1.405
+
+# Outline fixed at RTL freeze: 157.248 x 112.320 um, 52% utilization after the scan swap
+[[goal]]
+figure = "die_area_um2"
+min    = 17659
+max    = 17665

@@ -291,13 +291,14 @@ module pelmo_cpe_tb;
         report_vector(cycle, "block marked accepted without w_valid outside reset");
     end
 
-    // Latency of the expected outputs
+    // Latency of the expected outputs. In the first reset cycle the outputs
+    // still show the transfer launched before it.
     vector_in_flight.delete();
     for (int cycle = 0; cycle < length; cycle++) begin
-      if (!stimulus[cycle][STIM_RST_N]) begin
+      if (!stimulus[cycle][STIM_RST_N] && !first_reset_cycle(cycle)) begin
         vector_in_flight.delete();
         if (expected[cycle][EXP_E_VALID] || expected[cycle][EXP_S_CFG_VALID])
-          report_vector(cycle, "expected output valid in a reset cycle");
+          report_vector(cycle, "expected output valid after the first reset cycle");
         continue;
       end
       if (expected[cycle][EXP_E_VALID]) begin
@@ -311,7 +312,9 @@ module pelmo_cpe_tb;
                                            presented, cycle - presented));
         end
       end
-      if (stimulus[cycle][STIM_ACCEPTED])
+      if (!stimulus[cycle][STIM_RST_N])
+        vector_in_flight.delete();
+      else if (stimulus[cycle][STIM_ACCEPTED])
         vector_in_flight.push_back(cycle);
     end
 
@@ -341,6 +344,10 @@ module pelmo_cpe_tb;
   // ==========================================================================
   // Per-cycle checks
   // ==========================================================================
+  function automatic bit first_reset_cycle(input int cycle);
+    return cycle > 0 && !stimulus[cycle][STIM_RST_N] && stimulus[cycle - 1][STIM_RST_N];
+  endfunction
+
   task automatic check_cycle(input int cycle);
     logic [95:0] want;
     logic [95:0] got;
@@ -348,9 +355,10 @@ module pelmo_cpe_tb;
     logic [63:0] want_field;
     bit          in_reset;
 
+    // The first reset cycle is judged as a normal one
     want     = expected[cycle];
     got      = observed_word();
-    in_reset = !stimulus[cycle][STIM_RST_N];
+    in_reset = !stimulus[cycle][STIM_RST_N] && !first_reset_cycle(cycle);
 
     // Vector comparison
     for (int field = 0; field < FIELD_COUNT; field++) begin
@@ -365,7 +373,7 @@ module pelmo_cpe_tb;
     // Port rules
     if (in_reset) begin
       if (e_valid !== 1'b0 || s_cfg_valid !== 1'b0)
-        report_rule(cycle, $sformatf("e_valid %b s_cfg_valid %b in a reset cycle", e_valid, s_cfg_valid));
+        report_rule(cycle, $sformatf("e_valid %b s_cfg_valid %b after the first reset cycle", e_valid, s_cfg_valid));
     end else begin
       if ($isunknown(got))
         report_rule(cycle, "unknown bit on an e_ or s_cfg_ port after reset");
@@ -399,7 +407,10 @@ module pelmo_cpe_tb;
           latency_errors = latency_errors + 1;
       end
     end
-    if (stimulus[cycle][STIM_ACCEPTED])
+    if (!stimulus[cycle][STIM_RST_N]) begin
+      dropped_by_reset = dropped_by_reset + in_flight.size();
+      in_flight.delete();
+    end else if (stimulus[cycle][STIM_ACCEPTED])
       in_flight.push_back(cycle);
 
     // Throughput window
@@ -520,9 +531,15 @@ module pelmo_cpe_tb;
   // ==========================================================================
   // Port assertions
   // ==========================================================================
+  // Both valid outputs are registers, so the rule starts one cycle into reset
+  logic rst_n_before = 1'b0;
+
+  always @(posedge clk)
+    rst_n_before <= rst_n;
+
   a_reset_quiet : assert property (@(posedge clk) disable iff (!checking)
-    !rst_n |-> (e_valid === 1'b0 && s_cfg_valid === 1'b0))
-    else $error("e_valid or s_cfg_valid high in a reset cycle");
+    (!rst_n && !rst_n_before) |-> (e_valid === 1'b0 && s_cfg_valid === 1'b0))
+    else $error("e_valid or s_cfg_valid high after the first reset cycle");
 
   a_valid_known : assert property (@(posedge clk) disable iff (!checking)
     !$isunknown({e_valid, s_cfg_valid}))

@@ -127,6 +127,7 @@ module pelmo_pair_tb;
   int    in_flight_0 [$];
   int    in_flight_1 [$];
   int    ring_in_flight [$];
+  bit    ring_synced = 1'b0;
   int    latency_first   [COPIES] = '{default: -1};
   int    latency_blocks  [COPIES] = '{default: 0};
   int    latency_spread  [COPIES] = '{default: 0};
@@ -272,12 +273,16 @@ module pelmo_pair_tb;
       window_end[copy] = length - 1;
   endtask
 
+  function automatic bit first_reset_cycle(input int cycle);
+    return cycle > 0 && !stimulus[cycle][STIM_RST_N] && stimulus[cycle - 1][STIM_RST_N];
+  endfunction
+
   task automatic expected_latency(input int copy, input int length);
     int pending [$];
     int base;
     base = copy * WORD;
     for (int cycle = 0; cycle < length; cycle++) begin
-      if (!stimulus[cycle][STIM_RST_N]) begin
+      if (!stimulus[cycle][STIM_RST_N] && !first_reset_cycle(cycle)) begin
         pending.delete();
         continue;
       end
@@ -292,7 +297,9 @@ module pelmo_pair_tb;
                                            copy, presented, cycle - presented));
         end
       end
-      if (stimulus[cycle][base + STIM_ACCEPTED])
+      if (!stimulus[cycle][STIM_RST_N])
+        pending.delete();
+      else if (stimulus[cycle][base + STIM_ACCEPTED])
         pending.push_back(cycle);
     end
   endtask
@@ -354,9 +361,9 @@ module pelmo_pair_tb;
         report_vector(cycle, "copy 1 block accepted without w_valid outside reset");
       if (south_in[STIM_CFG +: 19] !== north_out[EXP_S_CFG +: 19])
         report_vector(cycle, "ring between the copies differs in the two files");
-      if (!north_in[STIM_RST_N] &&
+      if (!north_in[STIM_RST_N] && !first_reset_cycle(cycle) &&
           (north_out[EXP_E_VALID] || south_out[EXP_E_VALID] || south_out[EXP_S_CFG]))
-        report_vector(cycle, "expected output valid in a reset cycle");
+        report_vector(cycle, "expected output valid after the first reset cycle");
     end
 
     for (int copy = 0; copy < COPIES; copy++) begin
@@ -401,9 +408,11 @@ module pelmo_pair_tb;
     logic [63:0]       want_field;
     bit                in_reset;
 
+    // The outputs are registers, so the first reset cycle is judged as a
+    // normal one
     want     = expected[cycle];
     got      = observed_line();
-    in_reset = !stimulus[cycle][STIM_RST_N];
+    in_reset = !stimulus[cycle][STIM_RST_N] && !first_reset_cycle(cycle);
 
     // Vectors
     for (int field = 0; field < FIELD_COUNT; field++) begin
@@ -418,7 +427,7 @@ module pelmo_pair_tb;
     // Port rules
     if (in_reset) begin
       if (e0_valid !== 1'b0 || e1_valid !== 1'b0 || s_cfg_valid !== 1'b0)
-        report_rule(cycle, $sformatf("e0_valid %b e1_valid %b s_cfg_valid %b in a reset cycle",
+        report_rule(cycle, $sformatf("e0_valid %b e1_valid %b s_cfg_valid %b after the first reset cycle",
                                      e0_valid, e1_valid, s_cfg_valid));
     end else begin
       if ($isunknown(got) || $isunknown(s_scan_out))
@@ -462,13 +471,25 @@ module pelmo_pair_tb;
           end
         end
       end
-      if (n_cfg_valid === 1'b1)
-        ring_in_flight.push_back(cycle);
     end
-    if (stimulus[cycle][STIM_ACCEPTED])
-      in_flight_0.push_back(cycle);
-    if (stimulus[cycle][WORD + STIM_ACCEPTED])
-      in_flight_1.push_back(cycle);
+
+    // After a reset the ring drops every word up to the next header
+    if (!stimulus[cycle][STIM_RST_N]) begin
+      dropped = dropped + in_flight_0.size() + in_flight_1.size();
+      in_flight_0.delete();
+      in_flight_1.delete();
+      ring_in_flight.delete();
+      ring_synced = 1'b0;
+    end else begin
+      if (n_cfg_valid === 1'b1 && n_cfg_sop === 1'b1)
+        ring_synced = 1'b1;
+      if (n_cfg_valid === 1'b1 && ring_synced)
+        ring_in_flight.push_back(cycle);
+      if (stimulus[cycle][STIM_ACCEPTED])
+        in_flight_0.push_back(cycle);
+      if (stimulus[cycle][WORD + STIM_ACCEPTED])
+        in_flight_1.push_back(cycle);
+    end
 
     // Throughput windows
     if (!in_reset) begin
@@ -618,9 +639,15 @@ module pelmo_pair_tb;
   // ==========================================================================
   // Port assertions
   // ==========================================================================
+  // Every valid output is a register, so the rule starts one cycle into reset
+  logic rst_n_before = 1'b0;
+
+  always @(posedge clk)
+    rst_n_before <= rst_n;
+
   a_reset_quiet : assert property (@(posedge clk) disable iff (!checking)
-    !rst_n |-> (e0_valid === 1'b0 && e1_valid === 1'b0 && s_cfg_valid === 1'b0))
-    else $error("e0_valid, e1_valid or s_cfg_valid high in a reset cycle");
+    (!rst_n && !rst_n_before) |-> (e0_valid === 1'b0 && e1_valid === 1'b0 && s_cfg_valid === 1'b0))
+    else $error("e0_valid, e1_valid or s_cfg_valid high after the first reset cycle");
 
   a_valid_known : assert property (@(posedge clk) disable iff (!checking)
     !$isunknown({e0_valid, e1_valid, s_cfg_valid}))
