@@ -155,6 +155,79 @@ run table) and was fixed, the other two held.
        cleared from the pin alone, the run fails with an old block one
        cycle after the reset
 
+1.2 Review of the reset change
+------------------------------
+
+The reset-to-valid paths (``rst_n`` to ``e_valid`` and to ``s_cfg_valid``)
+were the block's only paths from an input port to an output port, its
+slowest path after the settings copy, and the cause of the two-copy level's
+port miss (runs S5 and Q4). Both outputs became plain registers, and the
+change was read again against the requirements, the interface and the RTL.
+R0 below is the first cycle with ``rst_n`` low and A0 the first cycle after
+it. Each case was run on the RTL before and after the change (run J1 in the
+run table). DR-14 held on the earlier RTL. DR-15, DR-17 and DR-18 failed
+there, and DR-16 needed only its specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-14
+     - high
+     - If the ring's valid register were also cleared by ``rst_q``, a
+       one-cycle reset followed by a register write from A0 would act on
+       the header but forward the address and data words without it.
+     - Only the egress is cleared by the pin or ``rst_q`` (DR-13). The ring
+       node, including its valid register, is cleared by the pin alone
+       (specification 12).
+     - ``ring`` (one-cycle reset, then a register write and a read from
+       A0, each answered in full)
+   * - DR-15
+     - high
+     - A copy reset for one cycle inside a table write to the copy below
+       forwards the tail of the packet without its header. The copy below
+       pairs the wrong halves and writes them to the wrong addresses.
+     - After its own reset a copy drops every valid word up to the next
+       ``sop`` (interface 3.1). A ``sop`` still starts a new packet inside
+       another one, so the copy below abandons the cut packet at the next
+       header.
+     - ``ring`` (forwarded table write cut by a one-cycle reset, no word
+       leaves before the next header), ``pair_reset`` (table write to copy
+       1 cut by a reset of both)
+   * - DR-16
+     - medium
+     - A copy held in reset to idle an unused subcarrier clears its ring
+       register every cycle, so no packet reaches the copies below and no
+       answer returns.
+     - Specified: a copy in reset stops the ring at itself. An unused copy
+       is idled by clearing ``run`` (interface 6, integration notes).
+     - ``ring`` (words presented during a six-cycle reset never leave)
+   * - DR-17
+     - medium
+     - A table write cut by a reset of its own target leaves the table half
+       written while ``run`` resets to 1, and nothing tells software.
+     - With DR-15 the packet returns without its tail. STATUS bit 2 is set
+       by reset and cleared by writing 1, so software can check it after a
+       table load (interface 4).
+     - ``ring`` (reset during a table write to this copy, STATUS read, bit
+       cleared by writing 1), ``pair_reset``
+   * - DR-18
+     - low
+     - The documents and both benches said that both valid outputs are low
+       in every reset cycle. With registered outputs they show, in R0, the
+       transfer launched in the cycle before.
+     - The specification changes for this reason: in R0 the outputs show
+       the transfer launched in the cycle before, and from R0 + 1 they are
+       low until reset ends (interface 6, specification 12). This replaces
+       the output rule of DR-10.
+     - ``reset`` and ``ring`` (one-cycle and long resets),
+       ``pair_reset`` (one-cycle and five-cycle resets)
+
 2 Changes after the review
 ==========================
 
@@ -174,3 +247,8 @@ changes keep every interface, budget and the data-flow order of the plan.
 The settings copy of DR-11 was added after RTL freeze. It adds 114 flops
 (a 64-cycle tag line beside the frame start, the 42-bit copy and its hold
 counter) and keeps the outline, every interface and the latency.
+
+The registered valid outputs of DR-14 to DR-18 came after RTL freeze too.
+They add two flops (the ring node's resynchronisation flag and STATUS bit
+2), remove both paths from an input port to an output port, and keep the
+outline, every interface budget and the latency.

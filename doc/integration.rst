@@ -57,13 +57,17 @@ and has no register of its own must count them from that arrival too
 its ``clk`` port.
 
 ``rst_n`` is synchronous. The chip drives it from a register clocked by
-``clk``, with the same 355 ps budget as the west symbol inputs, and holds it
-high during scan shift, as the shift constraints assume. ``e_valid`` and
-``s_cfg_valid`` follow ``rst_n`` combinationally, so that no copy presents a
-transfer in a reset cycle. This feedthrough takes about 89 ps of the
-108.8 ps that the 355 ps input and 400 ps output budgets leave, so a level
-above the copy has some 20 ps for its own buffers and wires on ``rst_n``
-and the valid outputs.
+``clk``, with the same 355 ps budget as the west symbol inputs. Every output
+of a copy is a register, so no path runs from an input port to an output
+port. In the first reset cycle the outputs still show the transfer launched
+in the cycle before; from the second they are low until reset ends. A
+transfer in the first cycle after reset is accepted.
+
+A copy in reset drops every ring word, so it stops the ring at itself, and
+after reset it drops ring words until the next header. An unused copy must
+be idled by clearing its ``run`` bit, never by holding its reset. STATUS bit
+2 is set by reset and cleared by writing 1, so software can check after a
+table load that no reset cut it.
 
 4 Configuration ring
 ====================

@@ -68,6 +68,11 @@ cycle c leaves on ``s_cfg_`` in cycle c + 1, through exactly one register,
 changed only where this section says. Words outside a packet pass unchanged.
 A word with ``sop`` starts a new packet even inside another one.
 
+After a reset of the copy, valid words presented before the next word with
+``sop`` are dropped: they leave with ``s_cfg_valid`` low. The tail of a
+packet cut by the reset therefore never reaches the copy below without its
+header.
+
 3.2 Header
 ----------
 
@@ -151,8 +156,9 @@ Address  Name               Access  Reset    Fields
 0x06     THRESH_64QAM_LOW   RW      0x0020   bits 7:0, 64QAM first threshold
 0x07     THRESH_64QAM_MID   RW      0x0040   bits 7:0, 64QAM second threshold
 0x08     THRESH_64QAM_HIGH  RW      0x0060   bits 7:0, 64QAM third threshold
-0x09     STATUS             RW1C    0x0000   bit 0 early frame start,
-                                             bit 1 pilot grid error
+0x09     STATUS             RW1C    0x0004   bit 0 early frame start,
+                                             bit 1 pilot grid error,
+                                             bit 2 reset since last cleared
 =======  =================  ======  =======  ===================================
 
 The ML stages clamp N to 4 to 16. A register read returns the value in effect
@@ -182,6 +188,14 @@ while frames start less than 65         the first later frame start that
 cycles apart                            takes a copy
 STATUS bit set by the datapath in the   the bit stays set
 cycle of a write-one-to-clear
+Reset of a copy during a table write    the words written before the reset
+to it                                   stay written, the rest of the packet
+                                        is dropped, ``run`` is set again and
+                                        STATUS bit 2 is set
+Reset of a copy during a packet to a    the copy forwards none of the
+copy below                              packet's later words; the copy below
+                                        abandons the packet at the next
+                                        header
 Write of CONTROL clearing ``run``       blocks presented from the next cycle
 while blocks are in flight              on are bubbles; blocks already
                                         accepted leave normally
@@ -200,14 +214,22 @@ after ``run`` clears                    finish their table read within two
 6 Reset
 =======
 
-``rst_n`` is sampled at every rising edge of ``clk``. In every cycle in which
-it is low, ``e_valid`` and ``s_cfg_valid`` are low, no block and no ring word
-is accepted, and the other ``e_`` and ``s_cfg_`` ports are undefined. Reset
-clears the registers to the values above, with ``run`` set, and empties the
-pipeline, which then presents bubbles for 92 cycles. A block or ring word
-presented in the first cycle after ``rst_n`` rises is accepted, so a frame
-start there starts the stream. The pattern table and the three symbol
-buffers keep their contents, so the table need not be written again.
+``rst_n`` is sampled at every rising edge of ``clk``. Call R0 the first
+cycle in which it is low. No block and no ring word presented while it is
+low is accepted. The ``e_`` and ``s_cfg_`` ports are registers, so in R0
+they show the transfer launched in the cycle before, as in any other cycle.
+From R0 + 1 until ``rst_n`` rises, ``e_valid`` and ``s_cfg_valid`` are low
+and the other ``e_`` and ``s_cfg_`` ports are undefined. Reset clears the
+registers to the values above, with ``run`` and STATUS bit 2 set, and
+empties the pipeline, which then presents bubbles for 92 cycles. A block or
+ring word presented in the first cycle after ``rst_n`` rises is accepted,
+so a frame start there starts the stream and a ring header there is acted
+on. The pattern table and the three symbol buffers keep their contents, so
+the table need not be written again.
+
+A copy in reset drops every ring word, so it stops the ring at itself and
+no answer from the copies above it returns. An unused copy is idled by
+clearing ``run``, never by holding its reset.
 
 The ring register loads every field in every cycle, so ``s_cfg_sop``,
 ``s_cfg_eop`` and ``s_cfg_data`` follow the inputs one cycle later also when

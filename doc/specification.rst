@@ -454,12 +454,28 @@ stores, the ML prefix sums and their history, the settings in use and the
 registers. CONTROL resets with ``run`` set. The contents of the four memories
 survive, so traffic can resume after a reset without a new pattern table.
 
-In every cycle in which ``rst_n`` is low, ``e_valid`` and ``s_cfg_valid`` are
-low, also in the first one, and the other ``e_`` and ``s_cfg_`` ports are
-undefined. A reset of one cycle clears the egress too: in the cycle after
-it the pin is high but ``rst_q`` is low, and no block presented before the
-reset leaves on ``e_`` afterwards. A block or ring word presented in the first cycle after ``rst_n``
-rises is accepted.
+The valid outputs are plain registers, so no path leads from an input port
+to an output port. In the first reset cycle (R0) the ``e_`` and ``s_cfg_``
+ports show the transfer launched in the cycle before. From R0 + 1 until
+reset ends, ``e_valid`` and ``s_cfg_valid`` are low and the other ``e_`` and
+``s_cfg_`` ports are undefined. This replaces the earlier rule that gated
+both valid outputs with the pin in every reset cycle, which made the only
+input-to-output paths of the block and the slowest path of the two-copy
+level (run records S5 and Q4).
+
+The ``e_valid`` register is cleared when the pin or ``rst_q`` is low. A
+reset of one cycle therefore clears the egress too: in the cycle after it
+the pin is high but ``rst_q`` is low, and no block presented before the
+reset leaves on ``e_`` afterwards. The ring node's valid register is cleared
+from the pin alone, so a ring header presented in the first cycle after
+reset is forwarded with its packet. A block or ring word presented in the
+first cycle after ``rst_n`` rises is accepted.
+
+After its own reset the ring node drops every valid word up to the next
+header, so the tail of a packet cut by the reset never leaves the copy. A
+copy held in reset therefore stops the ring at itself, and an unused copy
+is idled by clearing ``run``. Reset sets STATUS bit 2, which is cleared by
+writing 1, so that software can see that a reset cut a table load.
 
 13 Floorplan
 ============
@@ -540,7 +556,14 @@ that they are not balanced on a tree of their own.
 
 The RTL was frozen with the outline of section 13 at commit ``f8c4d10``.
 Later RTL changes need a reason from a report, a review or a failing test.
-The one change since is the settings copy of section 10 (commit
-``32ebe1a``), which fixes a case of the second review (design review,
-DR-11). It adds 114 flops and keeps the outline, every port and the
-latency.
+Two changes followed. Each keeps the outline, every port and the latency,
+as the table below shows.
+
+===========  =======================================  ======================
+Commit       Change                                   Reason
+===========  =======================================  ======================
+``32ebe1a``  settings copy of section 10, 114 flops   design review DR-11
+``93250e7``  registered ``e_valid`` and               run records S5 and Q4,
+             ``s_cfg_valid``, ring resynchronisation  design review DR-14 to
+             and STATUS bit 2 of section 12, 2 flops  DR-18
+===========  =======================================  ======================

@@ -44,6 +44,8 @@ Q4     a0d0aed   pelmo_pair           -38.0       -1,240     -132.7     n/a     
 M1     61e0345   make signoff on a    +13.3       0          +8.6       4         0      8,241.1
                  clean clone, both
                  levels
+J1     93250e7   bench, reset         n/a         n/a        n/a        n/a       n/a    n/a
+                 review's cases
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -84,3 +86,8 @@ in ``signoff/pending``. The pair's figures equalled Q4's. Of the project's
 own checks, all passed but ``pair-timing``, which failed on the
 reset-to-valid feedthroughs at SS (-33.9 ps) and TT (-0.6 ps); the target
 exited 2. The table's figures for M1 are the block's.
+
+J1 ran the cases of the review of the reset change on the RTL before and
+after it (run record "Run J1: registered valid outputs and reset cases").
+The ring, reset and pair reset runs fail on the earlier RTL and pass on
+``93250e7``.
