@@ -25,7 +25,7 @@ module four_state_tb;
   // Registers read over the ring
   localparam int REGISTERS = 5;
   logic [7:0]  read_address [REGISTERS] = '{8'h00, 8'h01, 8'h03, 8'h04, 8'h09};
-  logic [15:0] reset_value  [REGISTERS] = '{16'hCE01, 16'h0001, 16'h0008, 16'h0008, 16'h0000};
+  logic [15:0] reset_value  [REGISTERS] = '{16'hCE01, 16'h0001, 16'h0008, 16'h0008, 16'h0004};
   string       read_name    [REGISTERS] = '{"ID", "CONTROL", "N1", "N2", "STATUS"};
 
   // Outputs judged after reset
@@ -247,11 +247,16 @@ module four_state_tb;
     values = '{16'(e_valid), 16'(e_sof), 16'(e_fmt), 16'(s_cfg_valid),
                16'(s_cfg_sop), 16'(s_cfg_eop), s_cfg_data};
 
-    // In reset only the valid outputs are defined, and low
+    // The outputs are registers: in the first reset cycle they show the
+    // cycle before, and from the second only the valid outputs are
+    // defined, and low
     if (!rst_n) begin
       reset_cycles++;
-      if (e_valid !== 1'b0 || s_cfg_valid !== 1'b0)
-        report(cycle, $sformatf("e_valid %b s_cfg_valid %b in a reset cycle", e_valid, s_cfg_valid));
+      if (cycle > 0 && stimulus[cycle - 1][STIM_RST_N]) begin
+        if ($isunknown({e_valid, s_cfg_valid}))
+          report(cycle, $sformatf("e_valid %b s_cfg_valid %b in the first reset cycle", e_valid, s_cfg_valid));
+      end else if (e_valid !== 1'b0 || s_cfg_valid !== 1'b0)
+        report(cycle, $sformatf("e_valid %b s_cfg_valid %b after the first reset cycle", e_valid, s_cfg_valid));
       return;
     end
 
