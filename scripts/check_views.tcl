@@ -6,10 +6,13 @@
 #   block    times the routed DEF with its SPEF and writes a table of ports
 #   model    times the corner's Liberty view in a wrapper, same table
 #   compare  holds the two tables to 3%, with a floor of 1 ps and 0.05 fF
+# The block side also lists the pin shapes of the DEF and of the LEF abstract,
+# and the model side the model's arcs from a data input to an output, which
+# the compare side requires to be equal and absent.
 # Port delays and uncertainty are set to zero on both sides, so the figures
 # are those of the arcs: setup and hold need at inputs, clock-to-output at
 # outputs (the output delay of zero makes the slacks give the arrivals), and
-# the capacitance at inputs.
+# the capacitance of every port net, outputs without their load.
 
 source [file dirname [info script]]/../flow/libraries.tcl
 set side     $::env(SIDE)
@@ -20,6 +23,10 @@ file mkdir $work_dir
 set table_block $work_dir/${corner}_block.txt
 set table_model $work_dir/${corner}_model.txt
 set wrapper     $work_dir/${design}_wrapper.v
+set pins_block  $work_dir/${corner}_pins_block.txt
+set pins_lef    $work_dir/${corner}_pins_lef.txt
+set arcs_model  $work_dir/${corner}_arcs_model.txt
+set lef_file    [expr {[info exists ::env(VIEW_LEF)] ? $::env(VIEW_LEF) : "[file dirname $::env(VIEW_LIB)]/$design.lef"}]
 
 set limit_share 0.03
 set floor_time  1.0
@@ -44,7 +51,17 @@ proc net_capacitance {port} {
     if {![regexp {Total capacitance:\s*([\d.eE+]+)(?:-([\d.eE+]+))?} $text -> low high]} {
         error "no capacitance reported for [get_full_name $port]"
     }
-    return [expr {$high eq "" ? $low : $high}]
+    set total [expr {$high eq "" ? $low : $high}]
+
+    # An output's own load is left out, as in the model's pin capacitance.
+    # It is subtracted here because set_load 0 leaves the load in parasitics
+    # that are already reduced.
+    foreach line [split $text \n] {
+        if {[lindex $line 0] eq $::reported_port && [lrange $line 1 3] eq {output port pin}} {
+            set total [expr {$total - [lindex $line 4]}]
+        }
+    }
+    return $total
 }
 
 # Worst slack of the constrained paths from or to a port; none if there is none
@@ -58,6 +75,9 @@ proc port_slack {direction port delay} {
 proc port_table {inputs path} {
     set period [get_property [lindex [all_clocks] 0] period]
     set out [open $path w]
+    foreach port [delete_from_list [all_inputs] $inputs] {
+        puts $out [list [get_full_name $port] clock none none [net_capacitance $port]]
+    }
     foreach port $inputs {
         set setup [port_slack from $port max]
         set hold  [port_slack from $port min]
@@ -71,13 +91,41 @@ proc port_table {inputs path} {
         set hold  [port_slack to $port min]
         puts $out [list [get_full_name $port] output \
             [expr {$setup eq "none" ? "none" : $period - $setup}] \
-            [expr {$hold eq "none" ? "none" : $hold}] 0]
+            [expr {$hold eq "none" ? "none" : $hold}] \
+            [net_capacitance $port]]
     }
     close $out
 }
 
+# One line per pin shape: name, layer, rectangle in um from the die corner
+proc write_pin_shapes {path kind terms origin_x origin_y dbu} {
+    set out [open $path w]
+    foreach term $terms {
+        foreach pin [expr {$kind eq "block" ? [$term getBPins] : [$term getMPins]}] {
+            foreach box [expr {$kind eq "block" ? [$pin getBoxes] : [$pin getGeometry]}] {
+                puts $out [format "%s %s %.4f %.4f %.4f %.4f" [$term getName] [[$box getTechLayer] getName] \
+                    [expr {double([$box xMin] - $origin_x) / $dbu}] [expr {double([$box yMin] - $origin_y) / $dbu}] \
+                    [expr {double([$box xMax] - $origin_x) / $dbu}] [expr {double([$box yMax] - $origin_y) / $dbu}]]
+            }
+        }
+    }
+    close $out
+}
+
+proc read_table {path} {
+    if {![file readable $path]} {
+        puts "FAIL [file tail $path] was not written"
+        exit 1
+    }
+    set stream [open $path]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    return $lines
+}
+
 switch $side {
     block {
+        file delete -force $pins_block $pins_lef $arcs_model
         read_kit_lefs
         foreach file [concat [cell_libraries [string toupper $corner]] $memory_libraries] {
             read_liberty $file
@@ -111,17 +159,53 @@ switch $side {
         puts $out "  $design u_block ([join $connections {, }]);"
         puts $out "endmodule"
         close $out
+
+        # Pins of the routed block and of the abstract
+        set block [ord::get_db_block]
+        set die   [$block getDieArea]
+        set dbu   [$block getDbUnitsPerMicron]
+        write_pin_shapes $pins_block block [$block getBTerms] [$die xMin] [$die yMin] $dbu
+        if {[file readable $lef_file]} {
+            read_lef -library $lef_file
+            set master [[ord::get_db] findMaster $design]
+            if {$master ne "NULL"} {
+                write_pin_shapes $pins_lef lef [$master getMTerms] 0 0 [[ord::get_db_tech] getDbUnitsPerMicron]
+            }
+        }
     }
     model {
         read_liberty $::env(VIEW_LIB)
         read_verilog $wrapper
         link_design ${design}_wrapper
         set inputs [read_view_constraints]
+
+        # Arcs into outputs from any pin but the clock's
+        set directions {}
+        foreach pin [get_pins u_block/*] {
+            dict set directions [string range [get_full_name $pin] 8 end] [get_property $pin direction]
+        }
+        set clock_pins [lmap port [delete_from_list [all_inputs] $inputs] { get_full_name $port }]
+        set clock_arcs 0
+        set out [open $arcs_model w]
+        foreach arc_set [[lindex [get_lib_cells */$design] 0] timing_arc_sets] {
+            if {[$arc_set from] eq "NULL"} continue
+            set from [[$arc_set from] name]
+            set to   [[$arc_set to] name]
+            if {![dict exists $directions $to] || [dict get $directions $to] ne "output"} continue
+            if {$from in $clock_pins} {
+                incr clock_arcs
+            } else {
+                puts $out [list $from $to [$arc_set role]]
+            }
+        }
+        puts $out [list clock_arcs $clock_arcs]
+        close $out
+
         port_table $inputs $table_model
     }
     compare {
-        set block_lines [split [string trim [read [open $table_block]]] \n]
-        set model_lines [split [string trim [read [open $table_model]]] \n]
+        set block_lines [read_table $table_block]
+        set model_lines [read_table $table_model]
         set model {}
         foreach line $model_lines { dict set model [lindex $line 0] $line }
         set failures 0
@@ -135,7 +219,7 @@ switch $side {
                 continue
             }
             set other [dict get $model $name]
-            set labels [expr {$kind eq "input" ? {setup hold capacitance} : {late early}}]
+            set labels [expr {$kind eq "output" ? {late early capacitance} : {setup hold capacitance}}]
             foreach label $labels value [list $first $second $capacitance] modelled [lrange $other 2 4] {
                 if {$value eq "none" && $modelled eq "none"} continue
                 if {$value eq "none" || $modelled eq "none"} {
@@ -159,8 +243,55 @@ switch $side {
         puts [format "%s: %d figures compared, worst gap %.2f%%" $corner $compared [expr {100 * $worst_share}]]
         if {$compared == 0} {
             puts "FAIL nothing compared"
-            exit 1
+            incr failures
         }
+
+        # Combinational arcs of the model
+        set arcs {}
+        set clock_arcs 0
+        foreach line [read_table $arcs_model] {
+            if {[lindex $line 0] eq "clock_arcs"} {
+                set clock_arcs [lindex $line 1]
+            } else {
+                dict lappend arcs "[lindex $line 0] -> [lindex $line 1]" [lindex $line 2]
+            }
+        }
+        dict for {arc roles} $arcs {
+            puts "FAIL $arc: [llength $roles] arcs of the model ([join [lsort -unique $roles] {, }]) not related to the clock"
+            incr failures
+        }
+        puts "$corner: $clock_arcs clock arcs into outputs, [dict size $arcs] input-to-output arcs"
+        if {$clock_arcs == 0} {
+            puts "FAIL no clock arcs read from the model"
+            incr failures
+        }
+
+        # LEF pins against the DEF's
+        foreach {view path} [list block $pins_block lef $pins_lef] {
+            set shapes($view) {}
+            foreach line [read_table $path] {
+                dict lappend shapes($view) [lindex $line 0] [lrange $line 1 end]
+            }
+        }
+        set names [lsort -unique [concat [dict keys $shapes(block)] [dict keys $shapes(lef)]]]
+        set mismatched 0
+        foreach name $names {
+            set found {}
+            foreach view {block lef} {
+                lappend found [lsort [expr {[dict exists $shapes($view) $name] ? [dict get $shapes($view) $name] : {}}]]
+            }
+            if {[lindex $found 0] ne [lindex $found 1]} {
+                puts "FAIL pin $name: block {[join [lindex $found 0] {, }]}, LEF {[join [lindex $found 1] {, }]}"
+                incr mismatched
+            }
+        }
+        puts "$corner: [llength $names] pins of the LEF and DEF compared, $mismatched differ"
+        if {![llength $names]} {
+            puts "FAIL no pins read"
+            incr failures
+        }
+        incr failures $mismatched
+
         if {$failures} { exit 1 }
         puts "PASS views at $corner"
     }

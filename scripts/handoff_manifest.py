@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_manifest.py  Hand-off package with its manifest and notes
+# ============================================================================
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+import textwrap
+
+import klayout.db as db
+
+PHYSICAL = {"filler": re.compile(r"FILLER\w*"), "tap": re.compile(r"TAPCELL\w*")}
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def git(*arguments):
+    result = subprocess.run(["git", *arguments], capture_output=True, text=True)
+    if result.returncode:
+        fail(f"git {' '.join(arguments)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+# Every memory cell must be placed and hold no shapes and no cells of its own,
+# so that the chip merge can replace it by the vendor's layout.
+def gds_cells(path, design, pattern):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell(design)
+    if top is None:
+        fail(f"{path}: no top cell {design}")
+    memories = {}
+    physical = dict.fromkeys(PHYSICAL, 0)
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if pattern.fullmatch(name):
+            memories[name] = memories.get(name, 0) + instance.size()
+        for kind, kind_pattern in PHYSICAL.items():
+            if kind_pattern.fullmatch(name):
+                physical[kind] += instance.size()
+    if not memories:
+        fail(f"{path}: no memory cell matching {pattern.pattern} is placed")
+    for name in memories:
+        cell = layout.cell(name)
+        shapes = sum(cell.shapes(layer).size() for layer in layout.layer_indexes())
+        if shapes or cell.child_cells():
+            fail(f"{path}: memory cell {name} holds {shapes} shapes and {cell.child_cells()} cells")
+    for kind, count in physical.items():
+        if not count:
+            fail(f"{path}: no {kind} cells placed")
+    return sorted(memories.items()), physical
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--out", required=True)
+parser.add_argument("--design", required=True)
+parser.add_argument("--run-name", required=True)
+parser.add_argument("--memories", required=True, help="regular expression of the memory cell names")
+parser.add_argument("--file", nargs=4, action="append", required=True,
+                    metavar=("KIND", "SCOPE", "SOURCE", "NAME"))
+arguments = parser.parse_args()
+
+# ----------------------------------------------------------------------------
+# Views present
+# ----------------------------------------------------------------------------
+# A failed run leaves no package behind
+if os.path.exists(arguments.out):
+    shutil.rmtree(arguments.out)
+
+missing = [source for _, _, source, _ in arguments.file
+           if not os.path.isfile(source) or os.path.getsize(source) == 0]
+for source in missing:
+    print(f"FAIL  {source} is missing or empty")
+if missing:
+    sys.exit(1)
+
+names = [name for *_, name in arguments.file]
+if len(set(names)) != len(names):
+    fail("two views share one name in the package")
+
+# ----------------------------------------------------------------------------
+# Memories in the GDS
+# ----------------------------------------------------------------------------
+gds = [source for kind, _, source, _ in arguments.file if kind == "gds"]
+if len(gds) != 1:
+    fail(f"expected one GDS, got {len(gds)}")
+memories, physical = gds_cells(gds[0], arguments.design, re.compile(arguments.memories))
+
+# ----------------------------------------------------------------------------
+# Source revision
+# ----------------------------------------------------------------------------
+commit = git("rev-parse", "HEAD").strip()
+changes = git("status", "--porcelain").splitlines()
+
+# ----------------------------------------------------------------------------
+# Package
+# ----------------------------------------------------------------------------
+os.makedirs(arguments.out)
+rows = []
+for kind, scope, source, name in arguments.file:
+    target = os.path.join(arguments.out, name)
+    shutil.copyfile(source, target)
+    rows.append((name, kind, scope, str(os.path.getsize(target)), sha256(target)))
+
+header = ("file", "kind", "corner/mode", "bytes", "sha256")
+widths = [max(len(row[column]) for row in rows + [header]) for column in range(4)]
+with open(os.path.join(arguments.out, "MANIFEST"), "w") as stream:
+    stream.write(f"design    {arguments.design}\n")
+    stream.write(f"commit    {commit}\n")
+    stream.write(f"dirty     {f'yes, {len(changes)} changed or untracked files' if changes else 'no'}\n")
+    stream.write(f"run       {arguments.run_name}\n\n")
+    for row in [header] + rows:
+        stream.write("  ".join(value.ljust(widths[column]) if column < 4 else value
+                               for column, value in enumerate(row)).rstrip() + "\n")
+
+# ----------------------------------------------------------------------------
+# Notes
+# ----------------------------------------------------------------------------
+def named(kind):
+    return ", ".join(name for file_kind, _, _, name in arguments.file if file_kind == kind)
+
+
+revision = f"commit {commit[:12]}{' with local changes' if changes else ''}"
+placed = ", ".join(f"{count} of {name}" for name, count in memories)
+paragraphs = [
+    f"The package holds the routed block {arguments.design}, built from {revision} "
+    f"in run {arguments.run_name}. MANIFEST lists every file with its size and SHA-256.",
+    f"The GDS ({named('gds')}) contains the routed block with its {physical['filler']:,} filler "
+    f"and {physical['tap']:,} tap cells. The memories ({placed}) are references to cells "
+    f"without content, which must be replaced by the memory vendor's layout at the chip merge.",
+    f"The kit has a single set of RC extraction rules, so the SPEF files of the three "
+    f"corners ({named('spef')}) hold the same parasitics, and each Liberty model was "
+    f"written from them.",
+    f"The timing netlist ({named('netlist-timing')}) leaves out the filler and tap cells. "
+    f"The LVS netlist ({named('netlist-lvs')}) contains them, with the supply connections of every cell.",
+    f"The constraints ({named('sdc')}) are those of sign-off, one file for each mode. "
+    "They source sdc.tcl of the sign-off installation for at_mean_arrival, which counts "
+    "the port budgets from the mean clock arrival at the block's registers.",
+]
+title = f"{arguments.design} hand-off views"
+with open(os.path.join(arguments.out, "README"), "w") as stream:
+    stream.write(f"{title}\n{'=' * len(title)}\n")
+    for paragraph in paragraphs:
+        stream.write("\n" + textwrap.fill(paragraph, 78, break_on_hyphens=False) + "\n")
+
+print(f"{arguments.out}: {len(rows)} views, commit {commit[:12]}{' (dirty)' if changes else ''}, run {arguments.run_name}")
+for name, count in memories:
+    print(f"{name}: {count} references, empty")
+print(f"filler cells: {physical['filler']}, tap cells: {physical['tap']}")
