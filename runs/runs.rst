@@ -46,6 +46,7 @@ M1     61e0345   make signoff on a    +13.3       0          +8.6       4       
                  levels
 J1     93250e7   bench, reset         n/a         n/a        n/a        n/a       n/a    n/a
                  review's cases
+S6     93250e7   sign-off, recorded   +14.3       0          +5.5       4         0      8,136.3
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -91,3 +92,7 @@ J1 ran the cases of the review of the reset change on the RTL before and
 after it (run record "Run J1: registered valid outputs and reset cases").
 The ring, reset and pair reset runs fail on the earlier RTL and pass on
 ``93250e7``.
+
+S6 took the registered outputs through sign-off with ``--record`` and gave
+``SIGNOFF PASS`` for ``pelmo_cpe`` (run record "Run S6: sign-off with
+registered valid outputs"). The slowest output path gained 248 ps at SS.
