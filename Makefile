@@ -93,7 +93,7 @@ ci:
 # ----------------------------------------------------------------------------
 # Rebuilds both levels to GDS, runs the sign-off command on each and then the
 # project's own checks. Every check runs, and the target fails if any did.
-OWN_CHECKS ?= layout-checks backend-checks scan-shift four-state pair-timing pair-pads
+OWN_CHECKS ?= layout-checks backend-checks scan-shift four-state power-corners pair-timing pair-pads
 
 .PHONY: signoff
 signoff:
