@@ -171,6 +171,7 @@ if {[info exists ::env(PAIR_TIMING_VIEW)]} {
     report_checks -from $inputs -path_delay min_max -digits 1 > $work/ports_from_inputs.rpt
     report_checks -to $outputs -path_delay min_max -digits 1 > $work/ports_to_outputs.rpt
     puts "WORST [format %.1f [worst_slack -max]] [format %.1f [worst_slack -min]]"
+    puts "DONE"
     exit 0
 }
 
@@ -181,18 +182,28 @@ file mkdir $report_dir
 set failures 0
 set table {}
 
-proc run_view {view mode corner} {
-    global script report_dir root
+# Each view of each mode and corner is timed in an sta session of its own,
+# up to PAIR_TIMING_JOBS at a time. A session that stops early leaves no
+# figures in its log, and that view fails.
+set jobs [expr {[info exists ::env(PAIR_TIMING_JOBS)] ? $::env(PAIR_TIMING_JOBS) : 6}]
+
+proc start_view {view mode corner} {
+    global script report_dir
     set work [file normalize $report_dir/$mode/$corner/$view]
     file mkdir $work
-    set log $work/sta.log
+    file delete -force $work/sta.log
     set ::env(PAIR_TIMING_VIEW)   $view
     set ::env(PAIR_TIMING_MODE)   $mode
     set ::env(PAIR_TIMING_CORNER) $corner
     set ::env(PAIR_TIMING_WORK)   $work
-    set status [catch {exec sta -no_init -no_splash -exit $script > $log 2>@1} message]
+    set pid [exec sta -no_init -no_splash -exit $script > $work/sta.log 2>@1 &]
     unset ::env(PAIR_TIMING_VIEW)
+    return $pid
+}
 
+proc read_view {view mode corner} {
+    global report_dir
+    set log [file normalize $report_dir/$mode/$corner/$view]/sta.log
     set found [dict create]
     set in [open $log]
     foreach line [split [read $in] \n] {
@@ -204,11 +215,13 @@ proc run_view {view mode corner} {
             dict set found ports [list $setup $hold]
         } elseif {[regexp {^WORST (\S+) (\S+)$} $line -> setup hold]} {
             dict set found worst [list $setup $hold]
+        } elseif {$line eq "DONE"} {
+            dict set found done 1
         }
     }
     close $in
-    if {$status && ![dict exists $found fail]} {
-        dict set found fail "sta stopped: [lindex [split $message \n] 0] (see $log)"
+    if {![dict exists $found done] && ![dict exists $found fail]} {
+        dict set found fail "sta stopped before the end of its run (see $log)"
     }
     if {!([dict exists $found worst] && [dict exists $found ports]) && ![dict exists $found fail]} {
         dict set found fail "no figures in $log"
@@ -216,11 +229,40 @@ proc run_view {view mode corner} {
     return $found
 }
 
+proc running {pids} {
+    set alive {}
+    foreach pid $pids {
+        if {[catch {exec ps -o stat= -p $pid} state] || [string match Z* [string trim $state]]} {
+            continue
+        }
+        lappend alive $pid
+    }
+    return $alive
+}
+
+set pending {}
+foreach mode $modes {
+    foreach corner $corners {
+        foreach view {flat model} {
+            lappend pending [list $view $mode $corner]
+        }
+    }
+}
+set pids {}
+while {[llength $pending] || [llength $pids]} {
+    set pids [running $pids]
+    while {[llength $pending] && [llength $pids] < $jobs} {
+        lappend pids [start_view {*}[lindex $pending 0]]
+        set pending [lrange $pending 1 end]
+    }
+    after 2000
+}
+
 foreach mode $modes {
     foreach corner $corners {
         set results [dict create]
         foreach view {flat model} {
-            dict set results $view [run_view $view $mode $corner]
+            dict set results $view [read_view $view $mode $corner]
             if {[dict exists $results $view fail]} {
                 puts "FAIL  $mode $corner $view: [dict get $results $view fail]"
                 incr failures
