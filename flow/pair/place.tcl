@@ -29,27 +29,6 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 insert_buffer -buffer_cell $port_buffer -net w_scan_en \
     -buffer_name w_scan_en_buffer -net_name w_scan_en_buffered
 
-# The reset-to-valid feedthroughs have no time to spare for the pair's own
-# port buffers, and repair leaves them out. Their buffers are the strongest
-# and are kept from downsizing.
-foreach port_name $feedthrough_ports {
-    set net [[$block findBTerm $port_name] getNet]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        replace_cell [$inst getName] $clock_buffer
-        set_dont_touch [get_cells [$inst getName]]
-        puts "PLACE feedthrough buffer [$inst getName] at $port_name"
-    }
-}
-
-# The reset buffer drives both copies' rst_n pins directly: a repair buffer
-# on either branch cost the feedthrough 35 ps.
-set reset_buffer [[lindex [[[$block findBTerm rst_n] getNet] getITerms] 0] getInst]
-[[$reset_buffer findITerm Y] getNet] setDoNotTouch 1
-
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

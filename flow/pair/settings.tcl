@@ -94,9 +94,6 @@ set hold_margin    6
 set hold_buffer_percent 100
 set setup_margin   0
 
-# Reset and the valid outputs that it masks through each copy
-set feedthrough_ports {rst_n e0_valid e1_valid s_cfg_valid}
-
 # Clock arrival at the copies' registers, counted from the pair's clk port
 # at SS, late and early in ps: the block's own tree (about 200 and 172 ps to
 # its registers, run S5) plus the pair's clock buffer and its 56 um branch
@@ -131,11 +128,6 @@ proc time_ports_from_registers {} {
     }
     set_false_path -hold -from [all_inputs -no_clocks]
     set_false_path -hold -to   [all_outputs]
-
-    # The reset-to-valid feedthroughs can't meet both budgets behind the
-    # pair's own port buffers (signoff/pending), and a repair that fails on
-    # them gives up on every other path. They are left out of it.
-    set_false_path -setup -from [get_ports rst_n] -to [get_ports [lrange $::feedthrough_ports 1 end]]
 }
 
 # Sub-unit buffers crowd the pins; the HB delay cells stay free for hold
