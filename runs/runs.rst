@@ -47,6 +47,10 @@ M1     61e0345   make signoff on a    +13.3       0          +8.6       4       
 J1     93250e7   bench, reset         n/a         n/a        n/a        n/a       n/a    n/a
                  review's cases
 S6     93250e7   sign-off, recorded   +14.3       0          +5.5       4         0      8,136.3
+Q5     9a067cd   pelmo_pair           -43.5       -1,453     -165.8     n/a       0      n/a
+                 sign-off
+W1     4f8cb64   power report at SS,  n/a         n/a        n/a        n/a       n/a    n/a
+                 TT and FF on S6
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -96,3 +100,10 @@ The ring, reset and pair reset runs fail on the earlier RTL and pass on
 S6 took the registered outputs through sign-off with ``--record`` and gave
 ``SIGNOFF PASS`` for ``pelmo_cpe`` (run record "Run S6: sign-off with
 registered valid outputs"). The slowest output path gained 248 ps at SS.
+
+Q5 is the pair with the block of S6 (run record "Run Q5: pelmo_pair with
+registered outputs"). It gave ``SIGNOFF OPEN`` with only rows of the
+command's faults and the record open; its setup and hold are those of the
+ports counted from the ``clk`` port. Flat, every port and the ring meet
+setup and hold. W1 is ``make power-corners`` on the S6 layout: 35.53, 41.89
+and 52.31 mW at SS, TT and FF for the cells and the memories' stated power.
