@@ -93,6 +93,9 @@ ci:
 # ----------------------------------------------------------------------------
 # Rebuilds both levels to GDS, runs the sign-off command on each and then the
 # project's own checks. Every check runs, and the target fails if any did.
+# The block's run records its figures in runs/signoff.csv; the pair's
+# compares, as its record stays open until it is signed off.
+SIGNOFF_RECORD ?= --record
 OWN_CHECKS ?= layout-checks backend-checks scan-shift four-state power-corners pair-timing pair-pads
 
 .PHONY: signoff
@@ -100,9 +103,26 @@ signoff:
 	$(MAKE) --no-print-directory backend
 	$(MAKE) --no-print-directory pair-layout
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/pelmo_pair.toml -j 8 || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+# CI, both levels' sign-off, the hand-off package and its checks, in one
+# piece from a clean checkout. Every step runs, and the target fails if any
+# did.
+RELEASE_RUN ?= unnamed
+
+.PHONY: release
+release:
+	status=0; \
+	for step in ci signoff "handoff RUN_NAME=$(RELEASE_RUN)" "handoff-checks RUN_NAME=$(RELEASE_RUN)"; do \
+	  echo "=== make $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "FAILED: make $$step"; status=1; }; \
 	done; \
 	exit $$status
