@@ -47,7 +47,9 @@
     "plusargs": [
       "+test=workload",
       "+test=ring",
-      "+test=reset"
+      "+test=reset",
+      "+test=slip",
+      "+test=grid"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,6 +21,8 @@
 # the number of cycles, as for the block.
 
 import argparse
+import cmath
+import math
 import pathlib
 import random
 import sys
@@ -394,7 +396,78 @@ def case_reset():
     return case
 
 
-CASE_BUILDERS = [case_workload, case_ring, case_reset]
+class SlipChannel(gen.Channel):
+    # A quiet channel whose symbols turn by slip_deg over a stretch of each
+    # frame, counted in symbols from the frame's first
+    def __init__(self, rng, noise, slip_start, slip_length, slip_deg, frame_symbols):
+        super().__init__(rng, 0.0, 0.0, noise)
+        self.slip = range(slip_start, slip_start + slip_length)
+        self.turn = cmath.exp(1j * math.radians(slip_deg))
+        self.frame_symbols = frame_symbols
+        self.count = 0
+
+    def receive(self, ideal, pilot):
+        value = complex(*ideal)
+        if self.count % self.frame_symbols in self.slip:
+            value *= self.turn
+        self.count += 1
+        value += complex(self.rng.gauss(0.0, self.noise), self.rng.gauss(0.0, self.noise))
+        return max(-127, min(127, round(value.real))), max(-127, min(127, round(value.imag)))
+
+
+def case_slip():
+    # Each frame holds eight blocks of pilots only, and twelve of their
+    # symbols turn by 150 or 165 degrees. ML1's long window sees mostly the
+    # unturned pilots, so ML2's short window is left with a residual in the
+    # third quadrant, which the other cases never give the output rotator.
+    # The pilot-only blocks also break the pilot grid in every frame.
+    case = PairCase("slip", 204)
+    blocks = 32
+    pilot_blocks = range(12, 20)
+    tables = []
+    for k in range(COPIES):
+        table = gen.pattern(blocks, gen.HYBRID, 5, case.rng)
+        for b in pilot_blocks:
+            table[b] = sum(gen.slot_byte(gen.QPSK, True, case.rng.randrange(4)) << (8 * slot)
+                           for slot in range(4))
+        tables.append(table)
+    slip_start = 4 * pilot_blocks.start + 10
+    channels = [SlipChannel(case.copy[0].rng, 1.0, slip_start, 12, -150.0, 4 * blocks),
+                SlipChannel(case.copy[1].rng, 1.0, slip_start, 12, -165.0, 4 * blocks)]
+    settings = [(None, cpe.FRAME_BLOCKS, blocks - 1), (None, cpe.N1, 16), (None, cpe.N2, 4)]
+    t0 = case.setup(tables, settings)
+    stop = t0 + 700
+    for k in range(COPIES):
+        tx = gen.Transmitter(tables[k], blocks - 1, channels[k], case.copy[k].rng)
+        case.copy[k].drive(tx, t0 + 2 * k, stop)
+    case.length(stop + cpe.LATENCY + 8)
+    return case
+
+
+def case_grid():
+    # 64-block frames with grid pilots every eight blocks and one extra pilot
+    # three blocks after the sixth, which restarts the count of good pilots.
+    # The blocks between the last two good pilots read their estimates after
+    # the extra pilot has written an invalid one to another entry.
+    case = PairCase("grid", 205)
+    blocks = 64
+    offsets = (5, 14)
+    tables = [gen.pattern(blocks, gen.HYBRID, offsets[k], case.rng,
+                          extra_pilots=(offsets[k] + 32 * 5 + 12,))
+              for k in range(COPIES)]
+    channels = [gen.Channel(case.copy[0].rng, 0.3, 0.03, 2.0, phase_deg=40.0),
+                gen.Channel(case.copy[1].rng, 0.3, -0.02, 2.0, phase_deg=-120.0)]
+    settings = [(None, cpe.FRAME_BLOCKS, blocks - 1), (0, cpe.N1, 10), (1, cpe.N2, 12)]
+    t0 = case.setup(tables, settings)
+    stop = t0 + 900
+    for k in range(COPIES):
+        tx = gen.Transmitter(tables[k], blocks - 1, channels[k], case.copy[k].rng)
+        case.copy[k].drive(tx, t0 + k, stop)
+    case.length(stop + cpe.LATENCY + 8)
+    return case
+
+
+CASE_BUILDERS = [case_workload, case_ring, case_reset, case_slip, case_grid]
 
 
 def main():
