@@ -43,6 +43,7 @@ include tools/layout.mk
 include tools/backend.mk
 include tools/pair.mk
 include tools/checks.mk
+include scripts/mutant_proofs.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off checks
