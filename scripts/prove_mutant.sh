@@ -13,8 +13,9 @@
 # the cut nets are equal from a start of zeros for all inputs, with the rest
 # of the design left to drive them.
 # Part B proves with Yosys's equivalence passes that, with those nets cut and
-# given the same free value on both sides, every output and memory pin is
-# equal.
+# given the same free value on both sides, every output, memory pin and
+# remaining named net is equal. The mutant's own logic is then unused, and
+# is removed first.
 # Together they prove the mutant equal at the ports. Exit 0 only then.
 
 set -o pipefail
@@ -140,7 +141,7 @@ read_json $OUT/gold_b.json
 rename pelmo_cpe gold
 read_json $OUT/gate_b.json
 rename pelmo_cpe gate
-opt_clean
+opt_clean -purge
 equiv_make gold gate equiv
 hierarchy -top equiv
 equiv_simple -seq 2
