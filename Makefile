@@ -44,6 +44,7 @@ include tools/backend.mk
 include tools/pair.mk
 include tools/checks.mk
 include tools/handoff.mk
+include scripts/mutant_proofs.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off checks
