@@ -180,8 +180,9 @@ backend: gds timing views $(LAYOUT_DIR)/routed.png
 # ----------------------------------------------------------------------------
 # Picture for the README
 # ----------------------------------------------------------------------------
-# The committed picture is the routed one, reduced to 700 pixels wide
+# The committed picture is the routed one, reduced to 640 pixels wide and
+# 96 colours, so that it stays near 150 kB
 .PHONY: doc-picture
 doc-picture: $(LAYOUT_DIR)/routed.png
 	@mkdir -p doc/images
-	convert -resize 700x $< doc/images/pelmo_cpe_routed.png
+	convert -resize 640x -colors 96 $< png8:doc/images/pelmo_cpe_routed.png
