@@ -6,83 +6,397 @@
 Pelmo-CPE integration notes
 =============================
 
-1 Hand-off views
-================
+Pelmo-CPE is an ASAP7 hard macro of 157.248 x 112.320 µm that removes the
+carrier phase of one polarization of one subcarrier at 1.125 GHz. Each cycle
+it takes four symbols from the equalizer on its west edge and presents them
+derotated to the demapper on its east edge 92 cycles later. The chip places 32
+identical copies in one abutted column, joined from north to south by a
+configuration ring and eight scan chains. A copy holds 51,098 synthesized
+cells, 9,113 registers and four memory macros. The block was signed off in run
+S6, and the figures below come from that run unless another is named.
 
-``make views`` writes the views below into ``build/pelmo_cpe/views`` from the
-routed block. The Liberty models are written one corner per session, from
-constraints without the driving cells, so that each corner's arcs carry only
-that corner's delays.
+1 Hand-off package
+==================
 
-===========================  ==================================================
-File                         Content
-===========================  ==================================================
-``pelmo_cpe.gds``            layout, memories as empty cells of the kit's names
-``pelmo_cpe.lef``            abstract, obstruction cut away over the M7 bands
-``pelmo_cpe_ss.lib``         timing model at SS, 0.63 V, 100 C
-``pelmo_cpe_tt.lib``         timing model at TT
-``pelmo_cpe_ff.lib``         timing model at FF
-``pelmo_cpe.v``              routed netlist
-``pelmo_cpe_ss.spef`` ...    parasitics, one file per corner
-``pelmo_cpe.func.sdc``       constraints of the functional mode
-``pelmo_cpe.shift.sdc``      constraints of the scan shift mode
-===========================  ==================================================
+``make handoff RUN_NAME=<run>`` copies the views of the routed block into
+``build/handoff/pelmo_cpe`` and writes a MANIFEST and a README beside them.
+The package holds the files listed below.
 
-2 Placement in the column
-=========================
+=========================  ====================================================
+File                       Content
+=========================  ====================================================
+``pelmo_cpe.gds``          routed layout, memories as empty references
+``pelmo_cpe.lef``          abstract with 197 signal and 2 supply pins, M7
+                           obstruction open over the bands
+``pelmo_cpe_ss.lib``       timing model at SS, 0.63 V, 100 C
+``pelmo_cpe_tt.lib``       timing model at TT, 0.70 V, 25 C
+``pelmo_cpe_ff.lib``       timing model at FF, 0.77 V, 0 C
+``pelmo_cpe.v``            timing netlist, without filler and tap cells
+``pelmo_cpe.lvs.v``        LVS netlist with filler, taps and the supply
+                           connections of each cell
+``pelmo_cpe_ss.spef``      parasitics for SS
+``pelmo_cpe_tt.spef``      parasitics for TT
+``pelmo_cpe_ff.spef``      parasitics for FF
+``pelmo_cpe.func.sdc``     sign-off constraints of the functional mode
+``pelmo_cpe.shift.sdc``    sign-off constraints of the scan shift mode
+``MANIFEST``               design, commit, local changes and run, then the
+                           kind, corner or mode, size and SHA-256 of each file
+``README``                 short description of the package
+=========================  ====================================================
 
-The macro is placed unflipped (R0) in every copy. Copies abut north to
-south, and each copy's south pins meet the north pins of the copy below at
-the same x. The west symbol bus enters at the same y at which the east bus
-leaves, so the equalizer and demapper buses cross each copy straight. The
-supply pins are the M9 straps, which run the full height of the die at a
-pitch of 21.6 um, so they continue from copy to copy.
+The GDS contains 258,347 filler and 2,531 tap cells. The four memories (one
+``fakeram7_256x32`` and three ``fakeregfile_64x64``) are references to cells
+of the kit's names that hold no shapes. The chip merge must replace them with
+the memory vendor's layout. The target fails, and leaves no package, when a
+view is missing or empty or when a memory cell holds any shape.
 
-The block uses no M7 wire or via inside three vertical bands, each a ninth of
-the die width wide and centred at a sixth, a half and five sixths of the
-width. Chip buses may cross the column there on M7. M8 and M9 carry only the
-block's supplies.
+The kit has one set of RC extraction rules. The three SPEF files therefore
+hold the same parasitics and share one SHA-256 in the MANIFEST, and each
+corner keeps a file of its name for the chip's scripts.
 
-3 Clock and reset
-=================
+The constraint files are those of sign-off. They read the sign-off command's
+Tcl library for the procedure that counts the port budgets from the mean clock
+arrival at the registers. A timer without that library can take the reference
+from the arrivals of section 7.
 
-``clk`` enters on the west edge. The block's clock tree is built to an
-insertion delay of at most 350 ps at SS (230.6 ps in run S5), so the chip
-balances its spine to the ``clk`` pin of each copy and the Liberty models
-give each port's timing against that pin. Each model's arcs include the
-copy's own insertion. The port budgets count from the mean clock arrival at
-the copy's registers, so a level that times the copies from their models
-and has no register of its own must count them from that arrival too
-(about 235 ps after a two-copy level's ``clk`` port at SS, late), not from
-its ``clk`` port.
+``make handoff-checks`` builds the package and then runs the views check, the
+layout checks and the two-copy ring timing on the Liberty models of the
+package. In run H1, on the package of S6, the models were within 0.56% of
+the routed block's analysis at every corner with no arc from an input to an
+output, the 199 LEF pins equalled the routed block's, all 93 north and west
+pins had their mates on the same track, and two abutted copies timed from
+the package's models met the ring with +211.1 ps of setup at SS and
++78.8 ps of hold at FF in both modes. Figures of paths that touch a memory
+rest on its typical-only model and are estimates (section 11).
 
-``rst_n`` is synchronous. The chip drives it from a register clocked by
-``clk``, with the same 355 ps budget as the west symbol inputs. Every output
-of a copy is a register, so no path runs from an input port to an output
-port. In the first reset cycle the outputs still show the transfer launched
-in the cycle before; from the second they are low until reset ends. A
-transfer in the first cycle after reset is accepted.
+2 Outline and placement
+=======================
 
-A copy in reset drops every ring word, so it stops the ring at itself, and
-after reset it drops ring words until the next header. An unused copy must
-be idled by clearing its ``run`` bit, never by holding its reset. STATUS bit
-2 is set by reset and cleared by writing 1, so software can check after a
-table load that no reset cut it.
+The outline was fixed at RTL freeze. The table below gives its sizes and those
+of a column of 32 copies.
 
-4 Configuration ring
+======================  ========================  ===========================
+Item                    Value                     Derivation
+======================  ========================  ===========================
+Die                     157.248 x 112.320 µm      aspect 1.400
+Core                    155.088 x 110.160 µm      1.08 µm margin
+Die height              13 x 8.64 µm              least common multiple of
+                                                  the row height and the M4
+                                                  and M6 pitches
+Die width               91 x 1.728 µm             least common multiple of
+                                                  the site width and the M5
+                                                  and M7 pitches
+Column of 32 copies     157.248 x 3,594.240 µm    32 x 112.320 µm
+Column area             0.565 mm²
+======================  ========================  ===========================
+
+All copies are placed unflipped (R0), with copy k + 1 directly below copy k.
+The south edge of each copy then abuts the north edge of the next at the same
+x. Copy 0 is the northmost, where the ring and the scan chains enter. The
+lower-left corner of the column is placed on a multiple of 1.728 µm in x and
+8.64 µm in y, which keeps the rows, pins and band tracks of each copy on the
+kit's track grid. Mirrored copies cannot abut. MX puts the north pins on the
+south edge, and MY moves the pins, supply straps and bands to mirrored x.
+
+3 Signal pins and abutment
+==========================
+
+The signal pins lie on the four edges as the table below shows (positions
+along the edge, in the copy).
+
+=====  ==========================================  =====  ===================
+Edge   Pins                                        Layer  Position
+=====  ==========================================  =====  ===================
+West   ``clk``, ``rst_n``, ``w_scan_en``,          M4,    y 49.728 to
+       ``w_valid``, ``w_sof``, ``w_data`` (69)     M6     63.192 µm
+East   ``e_valid``, ``e_sof``, ``e_data``,         M4,    y 49.152 to
+       ``e_fmt`` (74)                              M6     63.192 µm
+North  ``n_cfg_valid``, ``n_cfg_sop``,             M5     x 9.792 to
+       ``n_cfg_eop``, ``n_cfg_data``,                     147.048 µm
+       ``n_scan_in`` (27)
+South  ``s_cfg_*``, ``s_scan_out`` (27)            M5     x of the north mate
+=====  ==========================================  =====  ===================
+
+The west bus enters at the same y at which the east bus leaves. Each ``w_``
+pin and its ``e_`` mate share one track on one layer, and the bus crosses the
+copy straight. ``w_valid`` is at the top (63.168 µm, M4), ``w_sof`` below it
+(62.976 µm, M6), and ``w_data`` follows from bit 63 at 62.784 µm down to bit 0
+at 50.688 µm. The slots are 0.192 µm apart and alternate between M4 and M6,
+except where an M6 slot would meet an M6 strap and moves to M4 (37 of the 64
+data bits are on M4). ``e_fmt`` takes the eight slots below ``e_data[0]``,
+from bit 7 at 50.496 µm to bit 0 at 49.152 µm. ``rst_n`` (50.112 µm, M4),
+``clk`` (49.920 µm, M6) and ``w_scan_en`` (49.728 µm, M4) have no mate.
+
+Each north pin lies at the x of its south mate, on M5. The ``s_`` pins of copy
+k therefore meet the ``n_`` pins of copy k + 1 by abutment, with no wire or
+buffer of the chip between them. The ring pins stand 0.192 µm apart from
+``n_cfg_valid`` at 39.600 µm to ``n_cfg_data[0]`` at 43.080 µm, between the
+first two bands. The scan pins are listed in section 10. No north or south pin
+lies in an M7 band. In the LEF of S6 the 93 pairs of mates share position and
+layer with no offset.
+
+4 M7 bands
+==========
+
+A third of the M7 tracks is left to the chip in three vertical bands, each a
+ninth of the die width, over the full height of the copy. The table below
+gives their edges in the copy, read from the openings of the LEF's M7
+obstruction, and the M7 tracks (0.064 µm pitch) that each holds.
+
+====  ============  ============  ============  ======
+Band  From          To            Centre        Tracks
+====  ============  ============  ============  ======
+1     17.472 µm     34.944 µm     26.208 µm     273
+2     69.888 µm     87.360 µm     78.624 µm     273
+3     122.304 µm    139.776 µm    131.040 µm    273
+====  ============  ============  ============  ======
+
+Inside a band the block has no M7 wire and no V6 or V7 cut (M7 band check,
+S6). The kit's M7 tracks lie at x = 0.016 + 0.064 i µm, which puts the first
+track of band 1 at 17.488 µm and its last at 34.896 µm, and 819 of the 2,457
+M7 tracks of the copy in the bands. Under the bands the block uses M1 to M6,
+and over them it has its M8 and M9 supply straps, which the LEF obstructs
+across the whole die. A chip bus in a band therefore stays on M7, which runs
+north to south, over the full height of the column and changes layer only
+beyond its ends.
+
+5 Supplies and IR drop
+======================
+
+The supply pins are the M9 straps, which run the full height of the die. VDD
+and VSS each have seven straps of 1.6 µm width at a pitch of 21.6 µm, at the x
+given below.
+
+====  =========================  ======  ======  ==========================
+Net   First strap                Pitch   Straps  Last strap
+====  =========================  ======  ======  ==========================
+VSS   4.28 to 5.88 µm            21.6    7       133.88 to 135.48 µm
+VDD   7.48 to 9.08 µm            21.6    7       137.08 to 138.68 µm
+====  =========================  ======  ======  ==========================
+
+Each strap reaches the north and south die edges. With all copies at the same
+x in R0, the straps of the 32 copies join into fourteen straps of 3,594.24 µm.
+They are the only supply metal that crosses a copy boundary and the only metal
+that must line up from copy to copy. The block's M8 straps run east to west
+(1.6 µm at 5.4 µm pitch, VSS centred from y = 5.08 µm and VDD from 7.78 µm),
+stop more than 1 µm inside the east and west edges, and join the M9 straps
+inside the copy. The LEF obstructs M8 and M9 over the whole die, and the chip
+reaches the supply only through the M9 pins from the layer above.
+
+Static IR drop was analysed at TT, 0.70 V, with the power of section 6 and
+each M9 strap held at the supply over its full length. The specification
+limits the drop to 2% per rail and shares it between the levels, because their
+drops add. The table below gives the shares and the measured drops.
+
+==============================  ==================  ==================  ===
+Level                           VDD                 VSS                 Run
+==============================  ==================  ==================  ===
+Block, measured                 0.84% (5.87 mV)     0.79% (5.51 mV)     S6
+Block, limit                    1.5%                1.5%
+Grid above the block, limit     0.5% (3.5 mV)       0.5% (3.5 mV)
+Two-copy level, measured        0.20% (1.41 mV)     0.21% (1.49 mV)     Q5
+Specification, per rail         2.0%                2.0%
+==============================  ==================  ==================  ===
+
+The worst point of the block is at buffer A (``u_hold_pilot.u_ram``, near
+x = 39.4 µm, y = 15.0 µm). The chip's grid must hold the M9 pins of each copy
+within 0.5% (3.5 mV) of the supply at the current of section 6. The block's
+measured 0.84% would leave more, but the block is signed off against its 1.5%,
+and the chip should design to its 0.5% share. Because the analysis holds each
+strap at the supply over its full length, the chip must feed the straps from
+the layer above along the whole column, not only at its ends.
+
+6 Power
+=======
+
+Power was analysed with routed parasitics at the activity of the testbench's
+sustained workload (2,365 ns at four symbols a cycle), with each memory at
+the power that the specification assumes for it (section 11). The table
+below gives the power of one copy at each corner (run W1, ``make
+power-corners`` on the layout of S6).
+
+======  ===============  ========  =========  =======  ========  ========
+Corner  Conditions       Internal  Switching  Leakage  Memories  Total
+======  ===============  ========  =========  =======  ========  ========
+SS      0.63 V, 100 C    17.79 mW  9.78 mW    0.46 mW  7.50 mW   35.53 mW
+TT      0.70 V, 25 C     21.59 mW  12.74 mW   0.06 mW  7.50 mW   41.89 mW
+FF      0.77 V, 0 C      28.09 mW  16.67 mW   0.04 mW  7.50 mW   52.31 mW
+======  ===============  ========  =========  =======  ========  ========
+
+A column of 32 copies draws 1.34 W at TT and 1.67 W at FF. Sign-off's power
+check (S6) reports 63.39 mW at TT, because it counts the typical views'
+own power of the memories (21.81 mW for the four) in addition to the
+assumed 7.5 mW. Its IR drop analysis uses that larger figure, so the drop of
+section 5 is on the safe side. The activity comes from a simulation without
+cell delays, and glitch power is left out. Every figure rests on the
+memories' typical-only views and is an estimate.
+
+7 Clock
+=======
+
+``clk`` enters on the west edge on M6 at y = 49.920 µm, with a pin capacitance
+of 9.0 fF at SS. The copy's clock tree of LVT buffers, routed on M4 to M7
+outside the bands, reaches the registers and the clock pins of the four
+memories. The table below gives, from sign-off, the mean clock arrival at the
+registers after the ``clk`` pin at each corner, and the largest offset of a
+port register from that mean.
+
+======  ==========================  ============================
+Corner  Mean arrival at registers   Largest port register offset
+======  ==========================  ============================
+SS      205.1 ps                    8.1 ps
+TT      150.3 ps                    4.6 ps
+FF      119.1 ps                    3.2 ps
+======  ==========================  ============================
+
+The block's clock tree check gives an insertion delay of 245.1 ps at SS (the
+latest arrival at any register or memory clock pin, with the 5% late derate)
+and a skew of 29.2 ps, against the specification's 350 ps and 80 ps.
+
+The Liberty arcs are referred to the ``clk`` pin and include the copy's clock
+insertion. Each model was written in a session of its corner alone, from the
+sign-off constraints without driving cells. Its arcs carry only that corner's
+delays and take the input transition from the chip's driver. The models have
+no arc from an input to an output, because all outputs come from registers. In
+S6 the views check found the 587 figures of the models within 0.56% of the
+routed block's analysis at each corner (limit 3%), and the 199 pins of the LEF
+equal to those of the routed block.
+
+The 32 copies share one layout and have equal insertion. The chip's spine
+balances the 32 ``clk`` pins, and its tree counts each pin as a sink whose
+registers are clocked later by the arrival in the table. Skew between the
+``clk`` pins of two neighbours then adds directly to the ring and scan paths
+between them. Timed from the models, the two-copy level meets the ring's setup
+with +211.1 ps at SS and its hold with +78.8 ps at FF (run Q5, make
+pair-timing), which bounds the skew that the spine may leave between
+neighbours.
+
+The port budgets of the interface specification (section 1) count from the
+mean clock arrival at the copy's registers, not from its ``clk`` pin. The
+chip's registers that drive the west inputs and take the east outputs must be
+clocked at that arrival to use the whole budget. A level that times the copies
+from their models and has no registers of its own must count its budgets from
+the same arrival. ``w_scan_en`` must be held low in the functional mode.
+
+8 Configuration ring
 ====================
 
-The ring needs no strap pins. A packet for copy k (counted from the top of
-the column, copy 0 first) is sent with a hop count of k. Each copy adds one
-cycle, so a column of 32 copies returns a packet 32 cycles after it entered.
-The pattern table of a copy can be written or read only while its ``run``
-bit is clear.
+The ring needs no strap pins, because a copy is addressed by its position.
+Software addresses copy k with a header whose hop count is k. Each copy
+forwards a unicast packet with the count decremented and acts on it when the
+count arrives as zero. A broadcast packet is applied by all copies. The chip
+drives the ``n_`` pins of copy 0 and receives the ``s_`` pins of copy 31
+within the 320 ps budgets of the interface specification.
 
-5 Scan
-======
+Each word passes one register in each copy. A word presented on the ``n_cfg_``
+pins of copy 0 in cycle c leaves copy k in cycle c + k + 1 and the south end
+of the column in cycle c + 32. A read is answered in place, and its answer
+returns 32 cycles after the packet entered, whichever copy it addressed. The
+answered bit shows that a copy acted on the packet, and the error bit that the
+copy refused it.
 
-Eight chains run from ``n_scan_in[k]`` to ``s_scan_out[k]`` and continue
-through the column like the ring. Each chain of a copy holds 1,138 or 1,139
-scan flops (run S5). Their QN-only flops invert at each stage, so a chain of odd
-length inverts its data. ``w_scan_en`` is high during shift and opens every
-clock gate.
+The pattern table of a copy can be read or written only while its ``run`` bit
+(CONTROL bit 0) is clear. A table access that arrives while ``run`` is set is
+refused and returns with the answered and error bits set. A table load is
+therefore a write clearing ``run``, the table writes, and a write setting
+``run``, after which the stream restarts at the next frame start. Packets,
+registers and the order of colliding requests are given in the interface
+specification (sections 3 to 5).
+
+9 Reset
+=======
+
+``rst_n`` is synchronous and active low. The chip drives it from a register
+clocked by ``clk``, within the 355 ps budget of the west inputs. Since the
+change of the specification's section 12, signed off in S6, ``e_valid`` and
+``s_cfg_valid`` are plain registers like the other outputs. No path runs from
+an input to an output, and ``rst_n`` reaches no port without a register. The
+table below gives the ports around a reset, where R0 is the first cycle in
+which ``rst_n`` is low (interface specification, section 6).
+
+==========================  ======================================  ========
+Cycle                       ``e_`` and ``s_cfg_`` outputs           Inputs
+==========================  ======================================  ========
+R0                          transfer launched in the cycle before   refused
+R0 + 1 to last low cycle    ``e_valid`` and ``s_cfg_valid`` low,    refused
+                            the others undefined
+First high cycle            valid outputs low, then bubbles on      accepted
+                            ``e_`` for 92 cycles
+==========================  ======================================  ========
+
+Reset sets ``run`` and STATUS bit 2. The four memories keep their contents,
+and traffic can resume without a new table load. After its reset a copy drops
+ring words up to the next header, which keeps the tail of a cut packet from
+the copy below.
+
+A copy held in reset drops all ring words, which stops the ring at that copy
+for the copies below it and for all answers. An unused copy is therefore idled
+by clearing its ``run`` bit, never by holding its reset. Because reset sets
+``run`` again, software clears it once more after any reset of such a copy.
+STATUS bit 2 is cleared by writing 1, and a 0 read after a table load shows
+that no reset cut the load.
+
+10 Scan
+=======
+
+Each copy has eight scan chains from ``n_scan_in[k]`` to ``s_scan_out[k]``.
+Like the ring they continue through the column by abutment, and the chip
+connects only the inputs of copy 0 and the outputs of copy 31. The scan flops
+are the kit's SDFH cells, whose only output is QN. Each flop inverts, and a
+chain of odd length inverts its data. The table below gives each chain's pin
+x, its length and polarity in one copy (scan shift check, S6), and its length
+through the column.
+
+=====  ============  ===============  ================  ===================
+Chain  Pin x         Flops per copy   Inverts per copy  Flops in 32 copies
+=====  ============  ===============  ================  ===================
+0      9.792 µm      1,139            yes               36,448
+1      35.952 µm     1,139            yes               36,448
+2      49.104 µm     1,139            yes               36,448
+3      68.784 µm     1,139            yes               36,448
+4      88.416 µm     1,139            yes               36,448
+5      108.096 µm    1,139            yes               36,448
+6      121.296 µm    1,139            yes               36,448
+7      147.024 µm    1,140            no                36,480
+=====  ============  ===============  ================  ===================
+
+Through 32 copies each chain passes an even number of flops and delivers its
+data true. A full load of the column takes 36,480 shift cycles, 364.8 µs at
+100 MHz.
+
+Shift runs with ``w_scan_en`` high and ``clk`` at 100 MHz. ``w_scan_en``
+selects the scan input of each scan flop and opens the clock gates through
+their test enable. In the shift mode each port has half of the 10 ns period
+outside the copy. The shift constraints no longer hold ``rst_n``, because the
+reset-to-valid path that needed it is gone, and ``rst_n`` is timed there as
+any other input. The shift simulation of S6 held ``rst_n`` high. Sign-off of
+the shift mode in S6 gave +4,564 ps of setup at SS and +5.5 ps of hold at FF.
+
+11 Memories
+===========
+
+The block contains four memory macros of the kit. The table below lists them
+with their lower-left corner and orientation in the copy, and the power that
+the specification assumes for each.
+
+======================  =====================  ===============  ======  =======
+Instance                Macro                  Corner (µm)      Orient  Assumed
+======================  =====================  ===============  ======  =======
+``u_hold_pilot.u_ram``  ``fakeregfile_64x64``  35.208, 1.104    R0      2.0 mW
+``u_hold_ml1.u_ram``    ``fakeregfile_64x64``  90.504, 83.240   MX      2.0 mW
+``u_hold_ml2.u_ram``    ``fakeregfile_64x64``  113.616, 1.104   R0      2.0 mW
+``u_pattern.u_ram``     ``fakeram7_256x32``    1.080, 69.240    R180    1.5 mW
+======================  =====================  ===============  ======  =======
+
+The kit provides these macros with a typical Liberty view only and without
+layout. The constraints derate their delays and checks by 10% in both
+directions, and a timing figure on a path that starts or ends at a memory is
+an estimate. The GDS holds them as empty references (section 1), and the chip
+merge puts the vendor's layout in their place before the chip's DRC and LVS.
+
+Sign-off power and IR drop count, for each memory, the power of its typical
+view at the workload's activity (21.81 mW for the four in S6) and in addition
+the assumed 2.0 mW per symbol buffer and 1.5 mW for the pattern table. The
+29.31 mW that results is part of sign-off's 63.39 mW at TT (section 6).
+The power and IR figures remain estimates until the vendor's figures
+replace both.

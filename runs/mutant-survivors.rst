@@ -167,11 +167,28 @@ Survivor 23 therefore stays a survivor of the block's draw. A proof needs
 the window-sum bound as an invariant of ``cpe_window``, proved on its own
 and then assumed at the arctangent's inputs.
 
-5 Not run
+5 After the registered outputs
+==============================
+
+The RTL changed under these runs (commit ``93250e7``, registered valid
+outputs). The block's draw of S6 left the same three survivors under the
+same numbers, and the pair's draw of Q5 left 12, 13 and 105, the last being
+106 of U1. U4 repeated the pair's check with the runs ``slip`` and
+``grid`` on the merged RTL (commit ``bcdd5d8``, ``build/signoff/pair_mut2``):
+
+.. code-block:: text
+
+   PASS  bench        8 of 8 items passed
+   PASS  mutants      2 of 2 items passed
+         note: survivor 13 (all): rtl/cpe_clock_gate.sv:12: ... scan_en stuck at 1 at pin SE of u_cpe1.u_pattern.u_read_gate.u_icg
+   all      96.667 % (at least 85), 29 of 30 caught
+   control  100 % (at least 70), 20 of 20 caught
+
+6 Not run
 =========
 
-The block's mutants check was not repeated, since no block run changed, so
-its figures stay at 90% and 100%. The proofs start from zeros, as the
+No block run changed in U1 to U3. The block's mutants check of S6 gave 90%
+and 100% with the same three survivors. The proofs start from zeros, as the
 command's own proofs do, and hold ``w_scan_en`` at 0, so scan shift is not
 covered. Part B takes 10 to 25 minutes a mutant and runs outside CI. The
 memory stand-ins return any word, which is sound for equality but says

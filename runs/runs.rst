@@ -51,6 +51,16 @@ Q5     9a067cd   pelmo_pair           -43.5       -1,453     -165.8     n/a     
                  sign-off
 W1     4f8cb64   power report at SS,  n/a         n/a        n/a        n/a       n/a    n/a
                  TT and FF on S6
+U1     55b5913   mutants of both      n/a         n/a        n/a        n/a       n/a    n/a
+                 levels, survivors
+U2     a921115   pair mutants with    n/a         n/a        n/a        n/a       n/a    n/a
+                 runs slip and grid
+U3     2665d94   equivalence runs of  n/a         n/a        n/a        n/a       n/a    n/a
+                 three survivors
+U4     bcdd5d8   pair mutants on the  n/a         n/a        n/a        n/a       n/a    n/a
+                 RTL of S6
+H1     2d30a2f   hand-off package     n/a         n/a        n/a        n/a       n/a    n/a
+                 and checks on S6
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -107,3 +117,11 @@ command's faults and the record open; its setup and hold are those of the
 ports counted from the ``clk`` port. Flat, every port and the ring meet
 setup and hold. W1 is ``make power-corners`` on the S6 layout: 35.53, 41.89
 and 52.31 mW at SS, TT and FF for the cells and the memories' stated power.
+
+U1 to U4 deal with the mutants that survived S5 and Q4 (run record "Runs U1
+to U3: surviving mutants, tests and proofs"): two new pair runs kill pair
+survivors 12 and 106, and equivalence runs prove block survivors 13 and 21
+and pair survivor 13 equal at the ports. U4 repeated the pair's mutants
+check on the merged RTL of S6: 96.7% and 100%, with survivor 13 alone. H1
+built the hand-off package of S6 and ran its checks: views, pin mates and
+the two-copy timing from the package's own models all pass.
