@@ -503,9 +503,11 @@ Utilization after the swap     52.15%           (cells + taps + memories) /
 =============================  ===============  ==============================
 
 The settings copy added after the freeze raised the utilization of the
-fixed outline to 52.77% (51,644 cells, 9,111 flops, run S4). The floorplan
-check holds the die to the frozen outline and the utilization to at most
-one point above the target.
+fixed outline to 52.77% (51,644 cells, 9,111 flops, run S4). With the
+registered valid outputs synthesis mapped the arithmetic differently, and
+it fell to 52.38% (51,098 cells, 9,113 flops, run S6). The floorplan check
+holds the die to the frozen outline and the utilization to at most one
+point above the target.
 
 The die height is 13 times 8.64 µm, the least common multiple of the row
 height (0.27 µm) and the M4 and M6 track pitches. Copies that abut north to
