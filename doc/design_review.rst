@@ -101,7 +101,8 @@ named by their ``+test=`` argument (``tb/pelmo_cpe_tb.sv``).
        dropped.
      - The input registers, the ring node and the register file take the
        pin, the rest a delayed copy. ``e_valid`` and ``s_cfg_valid`` are
-       gated low while ``rst_n`` is low (specification 12).
+       gated low while ``rst_n`` is low (specification 12). DR-18 later
+       replaced this output rule.
      - ``reset`` (reset in mid-traffic, ring header and ``w_sof`` in the
        first cycle after it, outputs checked in every reset cycle)
 
