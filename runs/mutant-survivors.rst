@@ -184,6 +184,22 @@ same numbers, and the pair's draw of Q5 left 12, 13 and 105, the last being
    all      96.667 % (at least 85), 29 of 30 caught
    control  100 % (at least 70), 20 of 20 caught
 
+U5 repeated ``make mutant-proofs`` in one piece on the RTL of S6 (commit
+``bcdd5d8``, ``build/mutant_proofs``), with the final script, and every
+proof was decided equal:
+
+.. code-block:: text
+
+   PASS part A: cut nets equal (pdr: Property proved.  Time =    90.49 sec)
+   PASS part B: Of those cells 16597 are proven and 0 are unproven.
+   PASS settings_copy_reset equal at the ports
+   PASS part A: cut nets equal (pdr: Property proved.  Time =     3.55 sec)
+   PASS part B: Of those cells 16730 are proven and 0 are unproven.
+   PASS pattern_read_scan equal at the ports
+   PASS part A: cut nets equal (&get; &scorr; &put; dprove: Networks are equivalent.  Time =    15.26 sec)
+   PASS part B: Of those cells 16788 are proven and 0 are unproven.
+   PASS pilot_seen equal at the ports
+
 6 Not run
 =========
 

@@ -61,6 +61,11 @@ U4     bcdd5d8   pair mutants on the  n/a         n/a        n/a        n/a     
                  RTL of S6
 H1     2d30a2f   hand-off package     n/a         n/a        n/a        n/a       n/a    n/a
                  and checks on S6
+U5     bcdd5d8   equivalence runs on  n/a         n/a        n/a        n/a       n/a    n/a
+                 the RTL of S6
+R1     1ab0c6c   release 1.0: make    +14.3       0          +5.5       4         0      8,136.3
+                 release on a clean
+                 clone, both levels
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -125,3 +130,10 @@ and pair survivor 13 equal at the ports. U4 repeated the pair's mutants
 check on the merged RTL of S6: 96.7% and 100%, with survivor 13 alone. H1
 built the hand-off package of S6 and ran its checks: views, pin mates and
 the two-copy timing from the package's own models all pass.
+
+U5 repeated the equivalence runs on the RTL of S6 and proved all three
+equal. R1 is release 1.0 (run record "Run R1: release 1.0"): ``make
+release`` on a clean clone of ``1ab0c6c`` in 98 minutes, with ``SIGNOFF
+PASS`` for ``pelmo_cpe`` and figures equal to S6, ``SIGNOFF OPEN`` for
+``pelmo_pair`` with only its listed items open, every own check passing,
+and the hand-off package and its checks built and passed.

@@ -14,9 +14,11 @@ about 51,000 standard cells and four SRAM macros.
 
 ## Status
 
-This is release 1.0, the commit tagged `v1.0`. Its release run R1, `make
-release RELEASE_RUN=R1` on a clean clone of that commit, is recorded in
-`runs/release-1.0.rst` by the commit that follows the tag.
+Release 1.0 is commit `1ab0c6c`, tagged `v1.0`. Its release run R1, `make
+release RELEASE_RUN=R1` on a clean clone of that commit, ran CI, both
+levels' sign-off, the hand-off package and its checks in one piece in 98
+minutes and passed (`runs/release-1.0.rst`). The commit after the tag changes
+only documents: the run's record and the lines that name it.
 
 **The design is not signed off at every level.** The block `pelmo_cpe` is
 signed off: run S6 (`signoff run signoff/pelmo_cpe.toml --record`) gave
@@ -25,7 +27,8 @@ signed off: run S6 (`signoff run signoff/pelmo_cpe.toml --record`) gave
 fault of the sign-off command (`tool:`) and its record stay open (run Q5).
 Block figures below come from run S6 on the RTL of commit `93250e7`, pair
 figures from run Q5 (commit `9a067cd`), power per corner from run W1 and the
-hand-off checks from run H1, each listed in `runs/runs.rst`.
+hand-off checks from run H1, each listed in `runs/runs.rst`. Release run R1
+reproduced every one of them on `1ab0c6c`.
 
 ## Targets and results
 
@@ -115,8 +118,12 @@ Build results go to `build/`. The integration notes for the chip team are
 - Surviving mutants of S5 and Q4: pair survivors 12 and 106 are killed by
   the new pair runs `slip` and `grid`. Block survivors 13 and 21 and pair
   survivor 13 are proved equal to the design at the ports by `make
-  mutant-proofs` (runs U1 to U3, `runs/mutant-survivors.rst`).
-- The hand-off package and its two checks (H1).
+  mutant-proofs` (runs U1 to U3, and U5 on the RTL of S6,
+  `runs/mutant-survivors.rst`).
+- The hand-off package and its two checks (H1, and again in R1).
+- `make signoff` in one piece on a clean clone, as part of R1: `SIGNOFF
+  PASS` for `pelmo_cpe` with `--record`, `SIGNOFF OPEN` for `pelmo_pair`
+  with only the items below open, and every own check passing.
 
 ## Open
 
