@@ -34,6 +34,10 @@ define backend_stage
 	@! grep -h -E "^\[ERROR" $(LAYOUT_DIR)/logs/$(2).log
 endef
 
+# A frozen layout (the ECO of tools/eco.mk) gets its final files from its own
+# stage, so the stages from the clock tree on are left out for it.
+ifndef LAYOUT_FROZEN
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -84,6 +88,8 @@ $(LAYOUT_DIR)/final.sha256: $(LAYOUT_DIR)/7_eco.odb FORCE
 
 $(FINAL_FILES) &: $(LAYOUT_DIR)/final.sha256
 	$(call backend_stage,flow/finish.tcl,8_finish)
+
+endif
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

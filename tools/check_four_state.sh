@@ -5,7 +5,7 @@
 # Usage: tools/check_four_state.sh [RTL_DIR] [WORK_DIR]
 #
 # RTL_DIR stands in for rtl/, so that a scratch copy can be run. The cases
-# come from FOUR_STATE_CASES.
+# come from FOUR_STATE_CASES, in FOUR_STATE_CASE_DIR.
 
 set -uo pipefail
 
@@ -15,6 +15,7 @@ cd "$ROOT"
 RTL_DIR="${1:-rtl}"
 WORK="$(realpath -m "${2:-build/vercheck/four_state}")"
 CASES="${FOUR_STATE_CASES:-reset workload ring}"
+CASE_DIR="${FOUR_STATE_CASE_DIR:-tests/cases}"
 SEED="${FOUR_STATE_SEED:-1}"
 SIM_TIMEOUT="${FOUR_STATE_TIMEOUT:-900}"
 DESIGN_JSON=designs/pelmo_cpe.json
@@ -71,7 +72,7 @@ for case_name in $CASES; do
   log="$WORK/$case_name.log"
   start=$(date +%s)
   timeout "$SIM_TIMEOUT" poppy sim -f "$WORK/files.f" --top four_state_tb --seed "$SEED" \
-    -nospecify --timescale 1ns/1ps "+case=tests/cases/$case_name" > "$log" 2>&1
+    -nospecify --timescale 1ns/1ps "+case=$CASE_DIR/$case_name" > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
 

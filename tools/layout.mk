@@ -56,11 +56,14 @@ place: $(LAYOUT_DIR)/4_place.odb
 layout-picture: $(LAYOUT_DIR)/placed.png
 
 # Floorplan and scan targets, pin mates
+CHECK_SWAP_DEF    ?= $(LAYOUT_DIR)/2_scan_swap.def
+CHECK_PLACED_DEF  ?= $(LAYOUT_DIR)/4_place.def
+CHECK_PLACED_FROM ?= $(LAYOUT_DIR)/4_place.odb
 CHECK_ENV = $(LAYOUT_ENV) \
-            CHECK_SWAP_DEF=$(LAYOUT_DIR)/2_scan_swap.def \
-            CHECK_PLACED_DEF=$(LAYOUT_DIR)/4_place.def
+            CHECK_SWAP_DEF=$(CHECK_SWAP_DEF) \
+            CHECK_PLACED_DEF=$(CHECK_PLACED_DEF)
 
-layout-checks: $(LAYOUT_DIR)/4_place.odb
+layout-checks: $(CHECK_PLACED_FROM)
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_pin_mates.tcl
 

@@ -100,8 +100,13 @@ pair-layout:    $(PAIR_LAYOUT_DIR)/final.gds
 pair-signoff: pair-layout
 	$(SIGNOFF) run signoff/$(PAIR).toml -j $(PAIR_THREADS)
 
+PAIR_SIGNOFF_OUT       ?= build/signoff/$(PAIR)
+PAIR_BLOCK_SIGNOFF_OUT ?= build/signoff/pelmo_cpe
+PAIR_TIMING_REPORTS    ?= build/$(PAIR)/timing
+
 pair-timing:
-	FLOW_HOME=$(FLOW_HOME) PAIR_TIMING_VIEWS=$(PAIR_INPUTS) PAIR_TIMING_REPORTS=build/$(PAIR)/timing \
+	FLOW_HOME=$(FLOW_HOME) PAIR_TIMING_VIEWS=$(PAIR_INPUTS) PAIR_TIMING_REPORTS=$(PAIR_TIMING_REPORTS) \
+	  PAIR_TIMING_BLOCK_OUT=$(PAIR_BLOCK_SIGNOFF_OUT) PAIR_TIMING_PAIR_OUT=$(PAIR_SIGNOFF_OUT) \
 	  $(STA) -no_init -no_splash -exit scripts/check_pair_timing.tcl
 
 # Stands in for the pair's M4.W.3 item (signoff/pending): every marker of the
@@ -109,4 +114,4 @@ pair-timing:
 .PHONY: pair-pads
 pair-pads:
 	python3 scripts/check_pair_pads.py $(PAIR_LAYOUT_DIR)/final.gds \
-	  build/signoff/$(PAIR)/drc/violations.txt $(FLOW_HOME)/platforms/asap7/lef
+	  $(PAIR_SIGNOFF_OUT)/drc/violations.txt $(FLOW_HOME)/platforms/asap7/lef

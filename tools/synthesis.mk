@@ -73,9 +73,9 @@ synth: $(SYNTH_NETLIST)
 
 # Two abutted copies: the wrapper alone, each copy a black box timed from
 # its own views
-PAIR_DIR     := build/pelmo_pair/synth
+PAIR_DIR     ?= build/pelmo_pair/synth
 PAIR_NETLIST := $(PAIR_DIR)/pelmo_pair.v
-PAIR_JSON    := designs/pelmo_pair.json
+PAIR_JSON    ?= designs/pelmo_pair.json
 PAIR_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PAIR_JSON))
 PAIR_SDC     := constraints/pelmo_pair.func.sdc
 
