@@ -45,6 +45,8 @@ include tools/pair.mk
 include tools/checks.mk
 include tools/handoff.mk
 include scripts/mutant_proofs.mk
+include eco/source.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off checks
@@ -74,7 +76,8 @@ $(foreach level,$(EARLY_LEVELS),early-$(level)): early-%: FORCE
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The layout include gives the placement, its DEF and netlist, and the
-# floorplan check. Without it CI fails.
+# floorplan check. Without it CI fails. The function checks of release 1.0
+# and of the patched release 1.1 RTL run side by side.
 LAYOUT_PLACE_TARGET ?= place
 LAYOUT_CHECK_TARGET ?= layout-checks
 PLACED_DEF          ?= $(LAYOUT_DIR)/4_place.def
@@ -83,7 +86,7 @@ PLACED_NETLIST      ?= $(LAYOUT_DIR)/4_place.v
 .PHONY: ci
 ci:
 	test -f tools/layout.mk || { echo "tools/layout.mk is missing: nothing to place"; exit 1; }
-	$(MAKE) --no-print-directory test
+	$(MAKE) --no-print-directory -j 2 test test-eco
 	$(MAKE) --no-print-directory $(LAYOUT_PLACE_TARGET)
 	$(MAKE) --no-print-directory equiv-placed
 	$(MAKE) --no-print-directory early EARLY_DB_$(DESIGN)=$(PLACED_DEF) EARLY_STEP_$(DESIGN)=$(LAYOUT_PLACE_TARGET)
@@ -92,20 +95,27 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Rebuilds both levels to GDS, runs the sign-off command on each and then the
-# project's own checks. Every check runs, and the target fails if any did.
-# The block's run records its figures in runs/signoff.csv; the pair's
-# compares, as its record stays open until it is signed off.
+# Rebuilds release 1.0 to GDS, the ECO block of release 1.1 on it and the 1.1
+# pair over that block, runs the sign-off command on the released levels and
+# then the project's own checks on the ECO layout and the pair. Every check
+# runs, and the target fails if any did. A block's run records its figures in
+# runs/signoff.csv; the pair's compares, as its record stays open until it is
+# signed off.
 SIGNOFF_RECORD ?= --record
-OWN_CHECKS ?= layout-checks backend-checks scan-shift four-state power-corners pair-timing pair-pads
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_LEVELS ?= pelmo_cpe_eco pelmo_pair_eco
+OWN_CHECKS     ?= eco-checks pair-eco-checks
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory backend
-	$(MAKE) --no-print-directory pair-layout
+	$(MAKE) --no-print-directory eco-synth eco-backend
+	$(MAKE) --no-print-directory pair-eco-layout
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_RECORD) || status=1; \
-	$(SIGNOFF) run signoff/pelmo_pair.toml -j 8 || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  record=; case $$level in pelmo_cpe*) record="$(SIGNOFF_RECORD)";; esac; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $$record || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
