@@ -15,3 +15,19 @@ pelmo_cpe,setup_slack_ns,0.01431
 pelmo_cpe,synth_cells,51098
 pelmo_cpe,timed_endpoints,37152
 pelmo_cpe,wire_length_um,215782
+pelmo_cpe_eco,bench_latency_cycles,92
+pelmo_cpe_eco,bench_symbols_per_cycle,4
+pelmo_cpe_eco,cell_area_um2,8140.7
+pelmo_cpe_eco,core_area_um2,17084.5
+pelmo_cpe_eco,die_area_um2,17662.1
+pelmo_cpe_eco,die_aspect,1.4
+pelmo_cpe_eco,excepted_endpoints,0
+pelmo_cpe_eco,exceptions,2
+pelmo_cpe_eco,hold_slack_ns,0.005374
+pelmo_cpe_eco,latency_spread_cycles,0
+pelmo_cpe_eco,period_ns,0.8888
+pelmo_cpe_eco,power_mw,63.4094
+pelmo_cpe_eco,setup_slack_ns,0.014317
+pelmo_cpe_eco,synth_cells,51128
+pelmo_cpe_eco,timed_endpoints,37152
+pelmo_cpe_eco,wire_length_um,215881
