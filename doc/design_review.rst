@@ -229,6 +229,105 @@ there, and DR-16 needed only its specification.
      - ``reset`` and ``ring`` (one-cycle and long resets),
        ``pair_reset`` (one-cycle and five-cycle resets)
 
+1.3 Review of release 1.1
+-------------------------
+
+Release 1.1 limits every east component to -127 to 127 by a functional ECO
+on the routed 1.0 database (specification, section 16) and makes the hand-off
+constraint files stand alone. Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - high
+     - The plan did not say on which side of the egress data register the
+       clamp sits. With the RTL limiting the register's D input and the
+       layout cells behind its output, lane 0 I at 0x80 is registered as
+       0x81 in the RTL and as 0x80 in the netlist, so equivalence, which
+       matches register to register, fails on the low bit of every
+       component. A clamp inside the shared rounding function limits the
+       pilot and ML1 rotators as well. A pilot-stage -128 then becomes -127,
+       an ML1 product of 640 becomes 635, and every later phase moves.
+     - The clamp drives only the D pin of each component's low bit in the
+       egress data register, from the output rotator's registered result,
+       in the RTL patch and in the layout ECO alike. The east ports stay
+       register outputs, and the shared rounding function is unchanged
+       (specification 9.2 and 16).
+     - equivalence of the ECO netlist with the patched RTL resynthesized
+       (run E1), ``saturation`` frames that saturate the pilot rotator
+       inside the chain (run K1). In K1 a scratch RTL that clamps inside
+       the rounding function fails 10 of the 12 block runs, ``saturation``
+       with 594 mismatching cycles.
+   * - DR-20
+     - high
+     - Six runs of the committed cases expect -128 on valid cycles (355
+       components in ``saturation``, 3 in ``qam64``, 2 in ``reset``, 1 in
+       ``qam16``, 169 in ``pair_workload`` and 2 in ``pair_ring``), so four
+       block runs would fail on the ECO netlist. The pair's design description
+       still named the 1.0 egress RTL, so a pair rerun on the ECO views
+       would pass on the 1.0 function, and the flat pair check read the 1.0
+       block's sign-off results by default.
+     - The patch changes the reference model too, and make regenerates the
+       block and pair cases from it in the patched copy. A release 1.1 pair
+       configuration names the patched RTL and the ECO block's views and
+       run. The flat pair check reads the ECO block's netlist and
+       parasitics.
+     - ``make test-eco`` and ``make test-pair-eco`` on the patched RTL (run
+       K1), the pair's sign-off and flat check on the ECO block (run Q6).
+       In K1 the 1.0 RTL fails the regenerated ``saturation``, ``qam64``,
+       ``reset`` and ``qam16`` cases with 343, 3, 2 and 1 mismatching
+       cycles, and the 1.0 pair RTL fails ``pair_workload`` and
+       ``pair_ring`` with 157 and 2.
+   * - DR-21
+     - high
+     - One SDC file per mode, with the clock reference fixed at the SS mean
+       arrival of 205.1 ps, makes every east and south output miss hold at
+       FF by about 60 ps, because the mean arrival there is 119.1 ps. The
+       1.0 files also propagate the clock only inside the flow, so a chip
+       team's timer keeps it ideal and times the +5.5 ps FF hold path
+       without skew.
+     - The hand-off files give the reference in plain SDC, by
+       ``-reference_pin`` on a register clock pin near the mean arrival at
+       every corner, or by one file per corner where no single pin serves.
+       They propagate the clock unconditionally.
+     - run H2 (the routed block timed with the hand-off files at SS, TT and
+       FF, each port's slack against sign-off's, and the same check on a
+       file with a wrong reference, which must fail)
+   * - DR-22
+     - medium
+     - A cell resized in place keeps its location, so it passes a freeze
+       that compares placement alone and a goal of no moved cells.
+     - The ECO's goals bound cells removed and resized as well as cells
+       moved. The ECO stage lists every release 1.0 cell whose master,
+       location or orientation changed, and stops on any.
+     - the ``[frozen]`` table and goals of run E1 (ports, pins, pin order,
+       outline, placement and clock tree kept, at most 24 cells added and
+       88 nets rerouted, none moved, removed or resized)
+   * - DR-23
+     - low
+     - The specification gave the rotators and the east symbols one
+       saturation rule, -128 to 127, which release 1.1 contradicts.
+     - The specification states the east range apart from the rotators'
+       saturation (sections 3, 8.2, 9.2 and 16), the interface states it
+       for ``e_data`` (sections 1 and 2), and this table gains DR-19 to
+       DR-24.
+     - this document change
+   * - DR-24
+     - low
+     - Unchanged pins do not show that the M7 bands are still clear after
+       the ECO. The bands stay clear only because the floorplan's
+       blockages remain in the database through the ECO route.
+     - The band check runs on the ECO's DEF and GDS, with every other
+       project check on the ECO layout.
+     - band check of run F1 (``make eco-checks``)
+
 2 Changes after the review
 ==========================
 

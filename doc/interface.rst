@@ -26,7 +26,8 @@ West in       ``w_data``        64     355 ps  four symbols, symbol k at bits
 East out      ``e_valid``       1      400 ps  derotated block valid
 East out      ``e_sof``         1      400 ps  frame start
 East out      ``e_data``        64     400 ps  four derotated symbols, same
-                                               packing as ``w_data``
+                                               packing as ``w_data``, each
+                                               component -127 to 127
 East out      ``e_fmt``         8      400 ps  tag of symbol k at bits 2k+1:2k:
                                                0 QPSK, 1 16QAM, 2 64QAM, 3 pilot
 North in      ``n_cfg_valid``   1      320 ps  ring word valid
@@ -55,6 +56,10 @@ most one of any eight consecutive cycles while traffic runs. There is no
 backpressure. The block leaves on the ``e_`` ports exactly 92 cycles after it
 was presented. A cycle that carried no accepted block leaves as a bubble, with
 every ``e_`` port low.
+
+Every component of ``e_data`` lies in -127 to 127 (specification, section
+9.2). A component that release 1.0 presents as -128 leaves as -127 in release
+1.1, and no other value changes. A bubble still leaves with ``e_data`` zero.
 
 3 Configuration ring
 ====================

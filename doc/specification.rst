@@ -56,6 +56,7 @@ The formats below hold everywhere in the datapath.
 Quantity              Format
 ====================  =====================================================
 Symbol I and Q        8-bit two's complement, -128 to 127
+East symbol I and Q   8-bit two's complement, -127 to 127
 Phase                 12-bit unsigned fraction of a turn (4096 per turn);
                       sums and differences wrap modulo 4096
 Sine and cosine       10-bit two's complement, at most 511 in magnitude
@@ -335,6 +336,9 @@ phi as
 
 The table lives in a generated package, written by the model's generator.
 
+The pilot, ML1 and output rotators all saturate with ``sat8``. The narrower
+east range of section 9.2 is applied after the output rotator, in the egress.
+
 9 Pipeline and latency
 ======================
 
@@ -358,7 +362,8 @@ Unit                     Work                                Leaves at
 ``u_hold_ml2``           buffer C, 22 cycles, while ML2      88
                          works
 ``u_rot_out``            second residual                     91
-``cpe_egress``           format tags, output registers       92
+``cpe_egress``           format tags, east limit, output     92
+                         registers
 =======================  ==================================  ============
 
 9.1 Derivation of the buffers
@@ -385,6 +390,12 @@ them, and 4 cycles remain below the limit of 96.
 A bubble leaves the egress with ``e_valid``, ``e_sof``, ``e_fmt`` and
 ``e_data`` all zero. A valid block leaves with its frame-start bit, its four
 tags on ``e_fmt[2k+1:2k]`` and its four derotated symbols.
+
+Each component of a derotated symbol is limited to -127 to 127 on its way to
+``e_data``. A component that the output rotator gives as -128 therefore
+leaves as -127 (0x81), and every other value leaves unchanged. The limit acts
+on ``e_data`` alone. The pilot, ML1 and output rotators saturate as in
+section 8.2, so the limit moves no ML window sum and no phase.
 
 10 Settings
 ===========
@@ -569,3 +580,24 @@ Commit       Change                                   Reason
              ``s_cfg_valid``, ring resynchronisation  design review DR-14 to
              and STATUS bit 2 of section 12, 2 flops  DR-18
 ===========  =======================================  ======================
+
+16 Releases
+===========
+
+Release 1.0, at commit ``1ab0c6c``, is the signed-off block. It left a
+component of -128 on ``e_data`` unchanged.
+
+Release 1.1 adds the east limit of section 9.2, because the demapper's
+soft-decision tables are symmetric and read -128 as an overflow. Every other
+output, the latency, the ring and the register map are the same in both
+releases.
+
+Release 1.1 is built as a functional ECO on the routed release 1.0 database.
+The frozen RTL stays as it is, so that make rebuilds that database, and the
+RTL of release 1.1 is the frozen RTL with one patch to ``cpe_egress``, which
+make applies to a copy. In the patch and in the layout alike, the limit
+drives only the D pin of each component's low bit in the egress data
+register, and sets that bit when the sign bit is set and bits 6 to 1 are
+clear. The layout adds three combinational cells per component for it. No
+register is added, and no release 1.0 cell is moved, removed or resized, so
+the ports, pins, outline, clock tree and scan chains stay as in release 1.0.
