@@ -98,27 +98,28 @@ ci:
 # Rebuilds release 1.0 to GDS, the ECO block of release 1.1 on it and the 1.1
 # pair over that block, runs the sign-off command on the released levels and
 # then the project's own checks on the ECO layout and the pair. Every check
-# runs, and the target fails if any did. A block's run records its figures in
-# runs/signoff.csv; the pair's compares, as its record stays open until it is
-# signed off.
-SIGNOFF_RECORD ?= --record
-SIGNOFF_JOBS   ?= 8
-SIGNOFF_LEVELS ?= pelmo_cpe_eco pelmo_pair_eco
-OWN_CHECKS     ?= eco-checks pair-eco-checks
+# runs, and the target fails if any did. The block's run records its figures
+# in runs/signoff.csv; the pair's compares, as its record stays open until it
+# is signed off.
+SIGNOFF_RECORD    ?= --record
+SIGNOFF_JOBS      ?= 8
+PAIR_SIGNOFF_JOBS ?= 6
 
+# The pair's run reads the block's report, so it starts after it, beside the
+# own checks of the ECO layout.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory backend
 	$(MAKE) --no-print-directory eco-synth eco-backend
 	$(MAKE) --no-print-directory pair-eco-layout
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  record=; case $$level in pelmo_cpe*) record="$(SIGNOFF_RECORD)";; esac; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $$record || status=1; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
-	done; \
+	$(SIGNOFF) run signoff/pelmo_cpe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	mkdir -p build/signoff; \
+	$(SIGNOFF) run signoff/pelmo_pair_eco.toml -j $(PAIR_SIGNOFF_JOBS) > build/signoff/pelmo_pair_eco.log 2>&1 & pair=$$!; \
+	$(MAKE) --no-print-directory eco-checks || { echo "FAILED: eco-checks"; status=1; }; \
+	wait $$pair || status=1; \
+	cat build/signoff/pelmo_pair_eco.log; \
+	$(MAKE) --no-print-directory pair-eco-checks || { echo "FAILED: pair-eco-checks"; status=1; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
