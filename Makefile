@@ -125,15 +125,15 @@ signoff:
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
-# CI, both levels' sign-off, the hand-off package and its checks, in one
-# piece from a clean checkout. Every step runs, and the target fails if any
-# did.
+# CI, the sign-off of release 1.1's levels, the hand-off package of the ECO
+# block and its checks, in one piece from a clean checkout. Every step runs,
+# and the target fails if any did.
 RELEASE_RUN ?= unnamed
 
 .PHONY: release
 release:
 	status=0; \
-	for step in ci signoff "handoff RUN_NAME=$(RELEASE_RUN)" "handoff-checks RUN_NAME=$(RELEASE_RUN)"; do \
+	for step in ci signoff "eco-handoff RUN_NAME=$(RELEASE_RUN)" "eco-handoff-checks RUN_NAME=$(RELEASE_RUN)"; do \
 	  echo "=== make $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: make $$step"; status=1; }; \
 	done; \

@@ -45,7 +45,21 @@ file copy -force $layout_dir/final.spef $views_dir/${design}_$corner.spef
 # ----------------------------------------------------------------------------
 # Abstract and netlist, once
 # ----------------------------------------------------------------------------
+# Fill and taps have no Liberty, so the timing netlist leaves them out by
+# their LEF class.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/${design}_blocked.lef
-    write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $views_dir/$design.v
+
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    if {![llength $physical]} {
+        error "no fill or tap master in the libraries"
+    }
+    write_verilog -remove_cells $physical $views_dir/$design.v
 }

@@ -74,7 +74,23 @@ parser.add_argument("--run-name", required=True)
 parser.add_argument("--memories", required=True, help="regular expression of the memory cell names")
 parser.add_argument("--file", nargs=4, action="append", required=True,
                     metavar=("KIND", "SCOPE", "SOURCE", "NAME"))
+parser.add_argument("--file-list", action="append", default=[],
+                    help="file of further views, one 'KIND SCOPE SOURCE NAME' a line")
 arguments = parser.parse_args()
+
+# Views whose number is known only once they are written, such as the SDC
+# files of each mode or of each mode and corner
+for listing in arguments.file_list:
+    if not os.path.isfile(listing):
+        fail(f"{listing} is missing")
+    with open(listing) as stream:
+        entries = [line.split() for line in stream if line.strip()]
+    if not entries:
+        fail(f"{listing} lists no view")
+    for number, entry in enumerate(entries, 1):
+        if len(entry) != 4:
+            fail(f"{listing}:{number}: expected KIND SCOPE SOURCE NAME")
+        arguments.file.append(entry)
 
 # ----------------------------------------------------------------------------
 # Views present
@@ -136,6 +152,13 @@ def named(kind):
     return ", ".join(name for file_kind, _, _, name in arguments.file if file_kind == kind)
 
 
+def sdc_scope():
+    scopes = [scope for kind, scope, _, _ in arguments.file if kind == "sdc"]
+    if any("/" in scope for scope in scopes):
+        return "one file for each mode and corner"
+    return "one file for each mode, which serves every corner"
+
+
 revision = f"commit {commit[:12]}{' with local changes' if changes else ''}"
 placed = ", ".join(f"{count} of {name}" for name, count in memories)
 paragraphs = [
@@ -149,9 +172,11 @@ paragraphs = [
     f"written from them.",
     f"The timing netlist ({named('netlist-timing')}) leaves out the filler and tap cells. "
     f"The LVS netlist ({named('netlist-lvs')}) contains them, with the supply connections of every cell.",
-    f"The constraints ({named('sdc')}) are those of sign-off, one file for each mode. "
-    "They source sdc.tcl of the sign-off installation for at_mean_arrival, which counts "
-    "the port budgets from the mean clock arrival at the block's registers.",
+    f"The constraints ({named('sdc')}) are plain SDC in ps and fF, "
+    f"{sdc_scope()}. Each creates and propagates the clock. Sign-off counts the port "
+    "budgets from the mean clock arrival at the block's registers, and the files count "
+    "them from the clock pin of one register near that mean (-reference_pin). The "
+    "header of each file names the pin and gives its arrival at each corner.",
 ]
 title = f"{arguments.design} hand-off views"
 with open(os.path.join(arguments.out, "README"), "w") as stream:
