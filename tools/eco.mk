@@ -106,3 +106,28 @@ pair-eco-checks:
 	$(PAIR_ECO_MAKE) pair-timing || { echo "FAILED: pair-timing on the 1.1 pair"; status=1; }; \
 	$(PAIR_ECO_MAKE) pair-pads   || { echo "FAILED: pair-pads on the 1.1 pair"; status=1; }; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off package of release 1.1
+# ----------------------------------------------------------------------------
+# The package of the ECO block, with its own stand-alone SDC files, and its
+# checks: views, SDC against the ECO's sign-off, pin mates, the ring timed
+# from the package's models, and sign-off's timing with the package's SDC.
+ECO_HANDOFF_DIR ?= build/handoff/$(ECO_DESIGN)
+ECO_HANDOFF_MAKE = $(ECO_MAKE) \
+  HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+  HANDOFF_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+  HANDOFF_SIGNOFF_CHECK_OUT=build/signoff/$(ECO_DESIGN)_package \
+  PAIR_SIGNOFF_OUT=build/signoff/pelmo_pair_eco \
+  PAIR_BLOCK_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+  PAIR_TIMING_REPORTS=$(ECO_DIR)/pair_timing_package
+
+.PHONY: eco-handoff eco-handoff-checks
+eco-handoff: eco-backend
+	$(ECO_HANDOFF_MAKE) handoff
+
+eco-handoff-checks: eco-handoff
+	status=0; \
+	$(ECO_HANDOFF_MAKE) handoff-checks || status=1; \
+	$(ECO_HANDOFF_MAKE) handoff-signoff || { echo "FAILED: handoff-signoff"; status=1; }; \
+	exit $$status

@@ -8,6 +8,7 @@ RUN_NAME         ?= unnamed
 HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),$(PYTHON))
 HANDOFF_MODES    := func shift
 HANDOFF_MEMORIES := fake(ram|regfile).*
+HANDOFF_JOBS     ?= 4
 
 # ----------------------------------------------------------------------------
 # Netlists
@@ -41,11 +42,41 @@ $(HANDOFF_NETLISTS) &: $(LAYOUT_DIR)/final.odb
 	@! grep -h -E "^\[ERROR" $(LAYOUT_DIR)/logs/handoff_netlists.log
 
 # ----------------------------------------------------------------------------
+# Stand-alone constraints
+# ----------------------------------------------------------------------------
+# The package's SDC files are plain SDC that refer the port delays to one
+# register's clock pin near the mean clock arrival. The arrivals are those of
+# sign-off's own parasitics of this layout, so that the files give sign-off's
+# port slacks. files.txt lists them for the manifest, one file a mode or one
+# a mode and corner.
+HANDOFF_SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+HANDOFF_SDC_DIR     ?= $(VIEWS_DIR)/standalone
+HANDOFF_SDC_LIST    := $(HANDOFF_SDC_DIR)/files.txt
+HANDOFF_SDC_MODES   := $(foreach mode,$(HANDOFF_MODES),$(mode) $(SDC_DIR)/$(DESIGN).$(mode).sdc)
+
+$(HANDOFF_SDC_LIST): $(LAYOUT_DIR)/final_timing.v \
+                     $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF_OUT)/parasitics/$(corner).spef) \
+                     $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/$(DESIGN).$(mode).sdc) \
+                     scripts/write_handoff_sdc.tcl scripts/handoff_session.tcl flow/libraries.tcl
+	DESIGN_NAME=$(DESIGN) FLOW_HOME=$(FLOW_HOME) STA=$(STA) \
+	  HANDOFF_SDC_LAYOUT=$(LAYOUT_DIR) HANDOFF_SDC_PARASITICS=$(HANDOFF_SIGNOFF_OUT)/parasitics \
+	  HANDOFF_SDC_OUT=$(HANDOFF_SDC_DIR) HANDOFF_SDC_MODES="$(HANDOFF_SDC_MODES)" \
+	  HANDOFF_SDC_JOBS=$(HANDOFF_JOBS) \
+	  $(STA) -no_init -no_splash -exit scripts/write_handoff_sdc.tcl
+
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDC_LIST)
+
+# ----------------------------------------------------------------------------
 # Package
 # ----------------------------------------------------------------------------
-# The kit has one set of RC rules, so the three SPEF files hold the same
-# parasitics; each corner still gets its own file, as the chip's scripts
-# expect.
+# The SPEF files are sign-off's own extraction of the routed block, which the
+# block was signed off with; the flow's extraction gives port slacks up to
+# 8 ps away from sign-off's (SS, layout of S6). The kit has one set of RC
+# rules, so the three files hold the same parasitics; each corner still gets
+# its own file, as the chip's scripts expect.
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
 HANDOFF_FILES := \
   gds            -        $(VIEWS_DIR)/$(DESIGN).gds         $(DESIGN).gds \
   lef            -        $(VIEWS_DIR)/$(DESIGN).lef         $(DESIGN).lef \
@@ -54,17 +85,15 @@ HANDOFF_FILES := \
   netlist-timing -        $(LAYOUT_DIR)/final_timing.v       $(DESIGN).v \
   netlist-lvs    -        $(LAYOUT_DIR)/final_lvs.v          $(DESIGN).lvs.v \
   $(foreach corner,$(CORNERS), \
-  spef           $(corner) $(VIEWS_DIR)/$(DESIGN)_$(corner).spef $(DESIGN)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES), \
-  sdc            $(mode)  $(VIEWS_DIR)/$(DESIGN).$(mode).sdc $(DESIGN).$(mode).sdc)
+  spef           $(corner) $(HANDOFF_SIGNOFF_OUT)/parasitics/$(call upper,$(corner)).spef $(DESIGN)_$(corner).spef)
 
 HANDOFF_ARGUMENTS := $(shell printf -- '--file %s %s %s %s ' $(HANDOFF_FILES))
 
 .PHONY: handoff
-handoff: $(VIEWS) $(HANDOFF_NETLISTS) $(LAYOUT_DIR)/final.spef scripts/handoff_manifest.py
+handoff: $(VIEWS) $(HANDOFF_NETLISTS) $(LAYOUT_DIR)/final.spef $(HANDOFF_SDC_LIST) scripts/handoff_manifest.py
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) \
 	  --design $(DESIGN) --run-name '$(RUN_NAME)' --memories '$(HANDOFF_MEMORIES)' \
-	  $(HANDOFF_ARGUMENTS)
+	  $(HANDOFF_ARGUMENTS) --file-list $(HANDOFF_SDC_LIST)
 
 # ----------------------------------------------------------------------------
 # Checks on the released views
@@ -72,12 +101,41 @@ handoff: $(VIEWS) $(HANDOFF_NETLISTS) $(LAYOUT_DIR)/final.spef scripts/handoff_m
 # The views check also holds the LEF's pins to the routed block's
 check-views: $(VIEWS_DIR)/$(DESIGN).lef
 
+# The package's SDC files time the package's netlist and SPEF at SS, TT and
+# FF, and every port slack must be sign-off's within 1 ps. A folder in
+# HANDOFF_CHECK_PARASITICS takes its CORNER.spef files in place of the
+# package's.
+HANDOFF_CHECK_DIR        ?= $(dir $(VIEWS_DIR))check_handoff_sdc
+HANDOFF_CHECK_PARASITICS ?=
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc:
+	DESIGN_NAME=$(DESIGN) FLOW_HOME=$(FLOW_HOME) STA=$(STA) \
+	  HANDOFF_CHECK_PACKAGE=$(HANDOFF_DIR) HANDOFF_CHECK_SIGNOFF=$(HANDOFF_SIGNOFF_OUT) \
+	  HANDOFF_CHECK_PARASITICS=$(HANDOFF_CHECK_PARASITICS) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) \
+	  HANDOFF_CHECK_JOBS=$(HANDOFF_JOBS) \
+	  $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
+
+# Sign-off's timing, constraint and exception checks on the routed block with
+# the package's files as the modes' SDC. Its configuration names one file a
+# mode, so a package with a file for each corner fails here.
+HANDOFF_SIGNOFF_CHECK_OUT ?= build/signoff/$(DESIGN)_package
+
+.PHONY: handoff-signoff
+handoff-signoff:
+	test -f $(HANDOFF_DIR)/MANIFEST
+	! awk '$$2 == "sdc" && $$3 ~ /\// { found = 1 } END { exit !found }' $(HANDOFF_DIR)/MANIFEST \
+	  || { echo "$(HANDOFF_DIR): one SDC file a corner, which sign-off cannot take as a mode's"; exit 1; }
+	$(SIGNOFF) run signoff/$(DESIGN)_package.toml -D package=$(HANDOFF_DIR) -D layout=$(LAYOUT_DIR) \
+	  --only slack,sdc,constrained,exceptions -j $(HANDOFF_JOBS) --out $(HANDOFF_SIGNOFF_CHECK_OUT)
+
 # Every check runs, and the target fails if any did. The ring timing reads
 # the package's own Liberty models.
 .PHONY: handoff-checks
 handoff-checks: handoff
 	status=0; \
 	$(MAKE) --no-print-directory check-views || { echo "FAILED: check-views"; status=1; }; \
+	$(MAKE) --no-print-directory check-handoff-sdc || { echo "FAILED: check-handoff-sdc"; status=1; }; \
 	$(MAKE) --no-print-directory layout-checks || { echo "FAILED: layout-checks"; status=1; }; \
 	$(MAKE) --no-print-directory pair-timing PAIR_INPUTS=$(HANDOFF_DIR) || { echo "FAILED: pair-timing"; status=1; }; \
 	exit $$status
