@@ -9,18 +9,25 @@ Pelmo-CPE integration notes
 Pelmo-CPE is an ASAP7 hard macro of 157.248 x 112.320 µm that removes the
 carrier phase of one polarization of one subcarrier at 1.125 GHz. Each cycle
 it takes four symbols from the equalizer on its west edge and presents them
-derotated to the demapper on its east edge 92 cycles later. The chip places 32
-identical copies in one abutted column, joined from north to south by a
-configuration ring and eight scan chains. A copy holds 51,098 synthesized
-cells, 9,113 registers and four memory macros. The block was signed off in run
-S6, and the figures below come from that run unless another is named.
+derotated to the demapper on its east edge 92 cycles later. Every component
+of ``e_data`` is limited to -127 to 127 (specification, section 9.2). A
+component that the output rotator gives as -128 therefore leaves as -127. The
+chip places 32 identical copies in one abutted column, joined from north to south by a
+configuration ring and eight scan chains.
+
+These notes describe release 1.1. Its block is the routed block of release
+1.0 (signed off in run S6) with 24 cells added by a functional ECO. A copy
+holds the 51,098 cells of the release 1.0 synthesis, the 24 cells of the
+ECO, 9,113 registers and four memory macros. The ECO block was signed off in
+run E1 with ``SIGNOFF PASS``, and the figures below come from that run unless
+another is named. Section 13 lists what changed from release 1.0.
 
 1 Hand-off package
 ==================
 
-``make handoff RUN_NAME=<run>`` copies the views of the routed block into
-``build/handoff/pelmo_cpe`` and writes a MANIFEST and a README beside them.
-The package holds the files listed below.
+``make eco-handoff RUN_NAME=<run>`` copies the views of the ECO block into
+``build/handoff/pelmo_cpe_eco`` and writes a MANIFEST and a README beside
+them. The package holds the files listed below.
 
 =========================  ====================================================
 File                       Content
@@ -34,42 +41,89 @@ File                       Content
 ``pelmo_cpe.v``            timing netlist, without filler and tap cells
 ``pelmo_cpe.lvs.v``        LVS netlist with filler, taps and the supply
                            connections of each cell
-``pelmo_cpe_ss.spef``      parasitics for SS
-``pelmo_cpe_tt.spef``      parasitics for TT
-``pelmo_cpe_ff.spef``      parasitics for FF
-``pelmo_cpe.func.sdc``     sign-off constraints of the functional mode
-``pelmo_cpe.shift.sdc``    sign-off constraints of the scan shift mode
+``pelmo_cpe_ss.spef``      sign-off's parasitics, for SS
+``pelmo_cpe_tt.spef``      sign-off's parasitics, for TT
+``pelmo_cpe_ff.spef``      sign-off's parasitics, for FF
+``pelmo_cpe.func.sdc``     stand-alone constraints of the functional mode
+``pelmo_cpe.shift.sdc``    stand-alone constraints of the scan shift mode
 ``MANIFEST``               design, commit, local changes and run, then the
                            kind, corner or mode, size and SHA-256 of each file
 ``README``                 short description of the package
 =========================  ====================================================
 
-The GDS contains 258,347 filler and 2,531 tap cells. The four memories (one
-``fakeram7_256x32`` and three ``fakeregfile_64x64``) are references to cells
-of the kit's names that hold no shapes. The chip merge must replace them with
-the memory vendor's layout. The target fails, and leaves no package, when a
+The GDS of the package built in run H2 contains 258,198 filler and 2,531 tap
+cells. The four memories (one ``fakeram7_256x32`` and three
+``fakeregfile_64x64``) are references to cells of the kit's names that hold no
+shapes. The chip merge must replace them with the memory vendor's layout. The target fails, and leaves no package, when a
 view is missing or empty or when a memory cell holds any shape.
 
-The kit has one set of RC extraction rules. The three SPEF files therefore
-hold the same parasitics and share one SHA-256 in the MANIFEST, and each
-corner keeps a file of its name for the chip's scripts.
+The SPEF files are sign-off's own extraction of the ECO block, the
+parasitics with which E1 signed it off. The flow's extraction is not handed
+off, because it gave port slacks up to 8 ps away from sign-off's (SS, on the
+layout of S6). The kit has one set of RC extraction rules. The three SPEF
+files therefore hold the same parasitics and share one SHA-256 in the
+MANIFEST, and each corner keeps a file of its name for the chip's scripts.
 
-The constraint files are those of sign-off. They read the sign-off command's
-Tcl library for the procedure that counts the port budgets from the mean clock
-arrival at the registers. A timer without that library can take the reference
-from the arrivals of section 7.
+``make eco-handoff-checks`` builds the package and then runs the views check,
+the constraint check of section 2, the layout checks, the two-copy ring timing
+on the package's Liberty models and sign-off's timing checks with the
+package's constraint files. For release 1.1 the target has not been run in
+one piece. The constraint check ran on the package in H2, the views and
+layout checks on the ECO block's views in run F1 (``make eco-checks``), and
+the ring timing in run Q6 on the same Liberty models, which share the
+package's SHA-256 (section 8). Sign-off's timing checks with the package's
+constraint files were not run. In F1 the models were within 0.53%, 0.56% and
+0.52% of the routed block's analysis at SS, TT and FF with no arc from an
+input to an output, the 199 LEF pins equalled those of the ECO's DEF, and all
+93 north and west pins had their mates on the same track. Figures of paths
+that touch a memory rest on its typical-only model and are estimates
+(section 12).
 
-``make handoff-checks`` builds the package and then runs the views check, the
-layout checks and the two-copy ring timing on the Liberty models of the
-package. In run H1, on the package of S6, the models were within 0.56% of
-the routed block's analysis at every corner with no arc from an input to an
-output, the 199 LEF pins equalled the routed block's, all 93 north and west
-pins had their mates on the same track, and two abutted copies timed from
-the package's models met the ring with +211.1 ps of setup at SS and
-+78.8 ps of hold at FF in both modes. Figures of paths that touch a memory
-rest on its typical-only model and are estimates (section 11).
+2 Constraints
+=============
 
-2 Outline and placement
+The package holds one SDC file for each mode (``func`` and ``shift``), written
+in plain SDC with times in ps and capacitances in fF. Each file creates
+``clk``, propagates it unconditionally, and gives the uncertainty, the
+derates, the drive and load of an abutted copy and the port delays of its
+mode. No file reads a script from outside the package.
+
+The port budgets of the interface specification (section 1) count from the
+mean clock arrival at the copy's registers, which sign-off takes as the
+arrival of the register nearest that mean at each corner. The files refer
+every port delay with ``-reference_pin`` to the clock pin of
+``u_pilot.read2_second[2]$_DFF_P_``, whose early and late arrivals lie within
+0.585 ps of that register's at every corner. The table below gives, from the
+header of each file, the mean arrival, the midpoint of the pin's early and
+late arrivals, and the pin's offset from sign-off's reference register (run
+H2, sign-off's parasitics).
+
+======  ============  ============  ============  ============
+Corner  Mean arrival  Pin midpoint  Early offset  Late offset
+======  ============  ============  ============  ============
+SS      205.1 ps      205.0 ps      +0.468 ps     -0.585 ps
+TT      150.3 ps      150.1 ps      -0.322 ps     -0.099 ps
+FF      119.1 ps      119.1 ps      -0.104 ps     +0.132 ps
+======  ============  ============  ============  ============
+
+Because the reference is a pin and not a fixed time, a timer takes the pin's
+own arrival at each corner, and one file serves SS, TT and FF. In run H2 the
+package's netlist, SPEF and constraint files were timed at SS, TT and FF in
+both modes by the constraint check of ``make eco-handoff-checks``. Every
+port's setup and hold slack was within 0.59 ps of sign-off's in E1, over 375
+to 378 port slacks for each mode and corner. A copy of the functional file whose reference was moved to the
+earliest register failed on every functional port, by 3.25 ps at SS.
+
+The generator accepts one pin for all corners only when its arrivals lie
+within 0.75 ps of the reference register's at every corner. Where no pin
+does, it writes one file for each mode and corner (``pelmo_cpe_ss.func.sdc``
+and so on), and the MANIFEST lists each under its corner and mode.
+
+The files apply to the package's netlist and SPEF. A level that times the
+copies from their Liberty models cannot reach the reference pin and counts
+its budgets from the mean arrival of section 8.
+
+3 Outline and placement
 =======================
 
 The outline was fixed at RTL freeze. The table below gives its sizes and those
@@ -98,7 +152,7 @@ lower-left corner of the column is placed on a multiple of 1.728 µm in x and
 kit's track grid. Mirrored copies cannot abut. MX puts the north pins on the
 south edge, and MY moves the pins, supply straps and bands to mirrored x.
 
-3 Signal pins and abutment
+4 Signal pins and abutment
 ==========================
 
 The signal pins lie on the four edges as the table below shows (positions
@@ -131,11 +185,11 @@ Each north pin lies at the x of its south mate, on M5. The ``s_`` pins of copy
 k therefore meet the ``n_`` pins of copy k + 1 by abutment, with no wire or
 buffer of the chip between them. The ring pins stand 0.192 µm apart from
 ``n_cfg_valid`` at 39.600 µm to ``n_cfg_data[0]`` at 43.080 µm, between the
-first two bands. The scan pins are listed in section 10. No north or south pin
-lies in an M7 band. In the LEF of S6 the 93 pairs of mates share position and
-layer with no offset.
+first two bands. The scan pins are listed in section 11. No north or south pin
+lies in an M7 band. In the LEF of the ECO block the 93 pairs of mates share
+position and layer with no offset (F1).
 
-4 M7 bands
+5 M7 bands
 ==========
 
 A third of the M7 tracks is left to the chip in three vertical bands, each a
@@ -151,16 +205,16 @@ Band  From          To            Centre        Tracks
 3     122.304 µm    139.776 µm    131.040 µm    273
 ====  ============  ============  ============  ======
 
-Inside a band the block has no M7 wire and no V6 or V7 cut (M7 band check,
-S6). The kit's M7 tracks lie at x = 0.016 + 0.064 i µm, which puts the first
-track of band 1 at 17.488 µm and its last at 34.896 µm, and 819 of the 2,457
-M7 tracks of the copy in the bands. Under the bands the block uses M1 to M6,
-and over them it has its M8 and M9 supply straps, which the LEF obstructs
-across the whole die. A chip bus in a band therefore stays on M7, which runs
-north to south, over the full height of the column and changes layer only
-beyond its ends.
+Inside a band the block has no M7 wire and no V6 or V7 cut (M7 band check on
+the ECO's DEF and GDS, F1). The kit's M7 tracks lie at x = 0.016 + 0.064 i µm,
+which puts the first track of band 1 at 17.488 µm and its last at 34.896 µm,
+and 819 of the 2,457 M7 tracks of the copy in the bands. Under the bands the
+block uses M1 to M6, and over them it has its M8 and M9 supply straps, which
+the LEF obstructs across the whole die. A chip bus in a band therefore stays
+on M7, which runs north to south, over the full height of the column and
+changes layer only beyond its ends.
 
-5 Supplies and IR drop
+6 Supplies and IR drop
 ======================
 
 The supply pins are the M9 straps, which run the full height of the die. VDD
@@ -183,7 +237,7 @@ stop more than 1 µm inside the east and west edges, and join the M9 straps
 inside the copy. The LEF obstructs M8 and M9 over the whole die, and the chip
 reaches the supply only through the M9 pins from the layer above.
 
-Static IR drop was analysed at TT, 0.70 V, with the power of section 6 and
+Static IR drop was analysed at TT, 0.70 V, with the power of section 7 and
 each M9 strap held at the supply over its full length. The specification
 limits the drop to 2% per rail and shares it between the levels, because their
 drops add. The table below gives the shares and the measured drops.
@@ -191,55 +245,55 @@ drops add. The table below gives the shares and the measured drops.
 ==============================  ==================  ==================  ===
 Level                           VDD                 VSS                 Run
 ==============================  ==================  ==================  ===
-Block, measured                 0.84% (5.87 mV)     0.79% (5.51 mV)     S6
+Block, measured                 0.84% (5.87 mV)     0.79% (5.51 mV)     E1
 Block, limit                    1.5%                1.5%
 Grid above the block, limit     0.5% (3.5 mV)       0.5% (3.5 mV)
-Two-copy level, measured        0.20% (1.41 mV)     0.21% (1.49 mV)     Q5
+Two-copy level, measured        0.20% (1.41 mV)     0.21% (1.49 mV)     Q6
 Specification, per rail         2.0%                2.0%
 ==============================  ==================  ==================  ===
 
 The worst point of the block is at buffer A (``u_hold_pilot.u_ram``, near
 x = 39.4 µm, y = 15.0 µm). The chip's grid must hold the M9 pins of each copy
-within 0.5% (3.5 mV) of the supply at the current of section 6. The block's
+within 0.5% (3.5 mV) of the supply at the current of section 7. The block's
 measured 0.84% would leave more, but the block is signed off against its 1.5%,
 and the chip should design to its 0.5% share. Because the analysis holds each
 strap at the supply over its full length, the chip must feed the straps from
 the layer above along the whole column, not only at its ends.
 
-6 Power
+7 Power
 =======
 
 Power was analysed with routed parasitics at the activity of the testbench's
 sustained workload (2,365 ns at four symbols a cycle), with each memory at
-the power that the specification assumes for it (section 11). The table
-below gives the power of one copy at each corner (run W1, ``make
-power-corners`` on the layout of S6).
+the power that the specification assumes for it (section 12). The table
+below gives the power of one copy at each corner (``make power-corners`` on
+the ECO layout, part of F1).
 
 ======  ===============  ========  =========  =======  ========  ========
 Corner  Conditions       Internal  Switching  Leakage  Memories  Total
 ======  ===============  ========  =========  =======  ========  ========
-SS      0.63 V, 100 C    17.79 mW  9.78 mW    0.46 mW  7.50 mW   35.53 mW
-TT      0.70 V, 25 C     21.59 mW  12.74 mW   0.06 mW  7.50 mW   41.89 mW
-FF      0.77 V, 0 C      28.09 mW  16.67 mW   0.04 mW  7.50 mW   52.31 mW
+SS      0.63 V, 100 C    17.79 mW  9.79 mW    0.46 mW  7.50 mW   35.54 mW
+TT      0.70 V, 25 C     21.60 mW  12.75 mW   0.06 mW  7.50 mW   41.91 mW
+FF      0.77 V, 0 C      28.10 mW  16.69 mW   0.04 mW  7.50 mW   52.33 mW
 ======  ===============  ========  =========  =======  ========  ========
 
 A column of 32 copies draws 1.34 W at TT and 1.67 W at FF. Sign-off's power
-check (S6) reports 63.39 mW at TT, because it counts the typical views'
+check (E1) reports 63.41 mW at TT, because it counts the typical views'
 own power of the memories (21.81 mW for the four) in addition to the
 assumed 7.5 mW. Its IR drop analysis uses that larger figure, so the drop of
-section 5 is on the safe side. The activity comes from a simulation without
+section 6 is on the safe side. The activity comes from a simulation without
 cell delays, and glitch power is left out. Every figure rests on the
 memories' typical-only views and is an estimate.
 
-7 Clock
+8 Clock
 =======
 
 ``clk`` enters on the west edge on M6 at y = 49.920 µm, with a pin capacitance
-of 9.0 fF at SS. The copy's clock tree of LVT buffers, routed on M4 to M7
+of 9.0 fF at SS (F1). The copy's clock tree of LVT buffers, routed on M4 to M7
 outside the bands, reaches the registers and the clock pins of the four
-memories. The table below gives, from sign-off, the mean clock arrival at the
-registers after the ``clk`` pin at each corner, and the largest offset of a
-port register from that mean.
+memories. The table below gives, from sign-off (E1), the mean clock arrival at
+the registers after the ``clk`` pin at each corner, and the largest offset of
+a port register from that mean.
 
 ======  ==========================  ============================
 Corner  Mean arrival at registers   Largest port register offset
@@ -251,34 +305,47 @@ FF      119.1 ps                    3.2 ps
 
 The block's clock tree check gives an insertion delay of 245.1 ps at SS (the
 latest arrival at any register or memory clock pin, with the 5% late derate)
-and a skew of 29.2 ps, against the specification's 350 ps and 80 ps.
+and a skew of 29.2 ps, against the specification's 350 ps and 80 ps (F1). The
+ECO added no register and left the clock tree as it was.
 
 The Liberty arcs are referred to the ``clk`` pin and include the copy's clock
 insertion. Each model was written in a session of its corner alone, from the
 sign-off constraints without driving cells. Its arcs carry only that corner's
 delays and take the input transition from the chip's driver. The models have
 no arc from an input to an output, because all outputs come from registers. In
-S6 the views check found the 587 figures of the models within 0.56% of the
-routed block's analysis at each corner (limit 3%), and the 199 pins of the LEF
-equal to those of the routed block.
+F1 the views check found the models within 0.53%, 0.56% and 0.52% of the
+routed block's analysis at SS, TT and FF (limit 3%), and the 199 pins of the
+LEF equal to those of the ECO's DEF.
 
 The 32 copies share one layout and have equal insertion. The chip's spine
 balances the 32 ``clk`` pins, and its tree counts each pin as a sink whose
 registers are clocked later by the arrival in the table. Skew between the
 ``clk`` pins of two neighbours then adds directly to the ring and scan paths
-between them. Timed from the models, the two-copy level meets the ring's setup
-with +211.1 ps at SS and its hold with +78.8 ps at FF (run Q5, make
-pair-timing), which bounds the skew that the spine may leave between
-neighbours.
+between them. Timed from the models, the two-copy level of release 1.1 meets
+the ring's setup with +211.1 ps at SS and its hold with +78.8 ps at FF in both
+modes (run Q6, sign-off of the pair over the ECO block), which bounds the skew
+that the spine may leave between neighbours.
+
+Sign-off of that pair (Q6) ended ``SIGNOFF OPEN`` with the same open items as
+the release 1.0 pair (Q5). The command counts the pair's port budgets from its
+``clk`` port, while each copy's model carries its own clock insertion, so the
+pair's input hold (-165.7 ps at SS) and east output setup (-45.1 ps at SS)
+miss there. The other open items are the M4 width markers on the memories'
+landing pads and the record. Flat timing of the pair from the ECO block's
+netlist and parasitics stands in for the port budgets and meets every port,
+with +56.8 ps of setup and +54.5 ps of hold at SS (``make pair-eco-checks``,
+Q6).
 
 The port budgets of the interface specification (section 1) count from the
 mean clock arrival at the copy's registers, not from its ``clk`` pin. The
-chip's registers that drive the west inputs and take the east outputs must be
-clocked at that arrival to use the whole budget. A level that times the copies
-from their models and has no registers of its own must count its budgets from
-the same arrival. ``w_scan_en`` must be held low in the functional mode.
+package's constraint files carry that arrival as the reference pin of section
+2. The chip's registers that drive the west inputs and take the east outputs
+must be clocked at that arrival to use the whole budget. A level that times
+the copies from their models and has no registers of its own must count its
+budgets from the same arrival. ``w_scan_en`` must be held low in the
+functional mode.
 
-8 Configuration ring
+9 Configuration ring
 ====================
 
 The ring needs no strap pins, because a copy is addressed by its position.
@@ -303,8 +370,8 @@ therefore a write clearing ``run``, the table writes, and a write setting
 registers and the order of colliding requests are given in the interface
 specification (sections 3 to 5).
 
-9 Reset
-=======
+10 Reset
+========
 
 ``rst_n`` is synchronous and active low. The chip drives it from a register
 clocked by ``clk``, within the 355 ps budget of the west inputs. Since the
@@ -336,7 +403,7 @@ by clearing its ``run`` bit, never by holding its reset. Because reset sets
 STATUS bit 2 is cleared by writing 1, and a 0 read after a table load shows
 that no reset cut the load.
 
-10 Scan
+11 Scan
 =======
 
 Each copy has eight scan chains from ``n_scan_in[k]`` to ``s_scan_out[k]``.
@@ -345,7 +412,9 @@ connects only the inputs of copy 0 and the outputs of copy 31. The scan flops
 are the kit's SDFH cells, whose only output is QN. Each flop inverts, and a
 chain of odd length inverts its data. The table below gives each chain's pin
 x, its length and polarity in one copy (scan shift check, S6), and its length
-through the column.
+through the column. The ECO added no register and left the chains as they
+were, and the scan shift check of F1 shifted through all eight chains of the
+ECO layout.
 
 =====  ============  ===============  ================  ===================
 Chain  Pin x         Flops per copy   Inverts per copy  Flops in 32 copies
@@ -370,9 +439,9 @@ their test enable. In the shift mode each port has half of the 10 ns period
 outside the copy. The shift constraints no longer hold ``rst_n``, because the
 reset-to-valid path that needed it is gone, and ``rst_n`` is timed there as
 any other input. The shift simulation of S6 held ``rst_n`` high. Sign-off of
-the shift mode in S6 gave +4,564 ps of setup at SS and +5.5 ps of hold at FF.
+the shift mode in E1 gave +4,563 ps of setup at SS and +5.4 ps of hold at FF.
 
-11 Memories
+12 Memories
 ===========
 
 The block contains four memory macros of the kit. The table below lists them
@@ -395,8 +464,54 @@ an estimate. The GDS holds them as empty references (section 1), and the chip
 merge puts the vendor's layout in their place before the chip's DRC and LVS.
 
 Sign-off power and IR drop count, for each memory, the power of its typical
-view at the workload's activity (21.81 mW for the four in S6) and in addition
+view at the workload's activity (21.81 mW for the four in E1) and in addition
 the assumed 2.0 mW per symbol buffer and 1.5 mW for the pattern table. The
-29.31 mW that results is part of sign-off's 63.39 mW at TT (section 6).
+29.31 mW that results is part of sign-off's 63.41 mW at TT (section 7).
 The power and IR figures remain estimates until the vendor's figures
 replace both.
+
+13 Changes from release 1.0
+===========================
+
+Release 1.1 changes the east data alone. A component of ``e_data`` that
+release 1.0 presented as -128 now leaves as -127. The pilot and ML stages,
+every other output, the latency, the ring and the register map are those of
+release 1.0. The block is the routed release 1.0 database with three cells
+for each of the eight components, two NOR3x1 and one AO31x2 in front of the D
+pin of the component's low bit in the egress data register. The frozen-design
+check of E1 found no release 1.0 cell moved, removed or resized, and the
+ports, pins, pin order, outline, placement and clock tree unchanged. The
+router reworked 88 nets. In the flow's own timing of the ECO layout (F1), the
+path from the output rotator into the egress register went from +641.3 to
++576.5 ps of setup at SS and from +30.7 to +36.1 ps of hold at FF.
+
+The table below compares the sign-off figures of the two releases. In both,
+the worst hold path runs from ``n_cfg_data[15]`` to the ring register.
+
+==================================  ====================  ====================
+Figure                              Release 1.0 (S6)      Release 1.1 (E1)
+==================================  ====================  ====================
+Setup at SS (output rotator)        +14.3 ps              +14.3 ps
+Hold at FF (ring input)             +5.5 ps               +5.4 ps
+Output setup at SS (``e_data[6]``)  +269.5 ps             +268.9 ps
+Scan shift setup at SS              +4,564 ps             +4,563 ps
+IR drop, VDD                        0.84% (5.87 mV)       0.84% (5.87 mV)
+Power at TT, sign-off's count       63.39 mW              63.41 mW
+Mean clock arrival, SS, TT, FF      205.1, 150.3, 119.1   205.1, 150.3, 119.1
+                                    ps                    ps
+Latency                             92 cycles             92 cycles
+==================================  ====================  ====================
+
+For a chip team that integrated release 1.0, two kinds of file in the package
+changed besides the east range:
+
+* The SDC files stand alone (section 2). The files of release 1.0 sourced the
+  sign-off installation's script for the mean clock arrival, which a chip
+  team does not have, and set the clock propagated only inside the flow.
+* The SPEF files are sign-off's extraction instead of the flow's (section 1).
+
+The LEF, the pins and their order are those of release 1.0. The GDS adds the
+ECO's cells and the 88 nets routed again and holds 149 fewer filler cells. The
+Liberty models were written again from the ECO block and stay within the views
+check's limit at every corner (F1, section 8). The east outputs are still
+register outputs, and the models have no arc from an input to an output.

@@ -66,6 +66,18 @@ U5     bcdd5d8   equivalence runs on  n/a         n/a        n/a        n/a     
 R1     1ab0c6c   release 1.0: make    +14.3       0          +5.5       4         0      8,136.3
                  release on a clean
                  clone, both levels
+K1     b03ccf1   bench, mutants and   n/a         n/a        n/a        n/a       n/a    n/a
+                 coverage of the
+                 release 1.1 RTL
+E1     b03ccf1   ECO block sign-off,  +14.3       0          +5.4       n/a       0      8,140.7
+                 recorded
+F1     b03ccf1   own checks on the    n/a         n/a        n/a        n/a       n/a    n/a
+                 ECO layout
+Q6     b865353   release 1.1 pair     -45.1       -1,536     -165.7     n/a       0      n/a
+                 sign-off, flat
+                 check
+H2     e687c75   hand-off SDC check   n/a         n/a        n/a        n/a       n/a    n/a
+                 on the ECO package
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -137,3 +149,16 @@ release`` on a clean clone of ``1ab0c6c`` in 98 minutes, with ``SIGNOFF
 PASS`` for ``pelmo_cpe`` and figures equal to S6, ``SIGNOFF OPEN`` for
 ``pelmo_pair`` with only its listed items open, every own check passing,
 and the hand-off package and its checks built and passed.
+
+K1 ran the function checks of release 1.1 on the patched RTL with its
+regenerated cases, and the same cases on the release 1.0 RTL and on an RTL
+that clamps inside the shared rounding function, both of which fail (run
+record "Runs K1, E1, F1, Q6 and H2: east clamp by ECO"). E1 is the sign-off
+of the ECO block with ``--record``: ``SIGNOFF PASS`` with 24 cells added and
+none moved, removed or resized. E1 routed no net from scratch, so it has no
+overflow figure, and its area is the cell area of sign-off's count. F1 ran
+every own check on the ECO layout and passed. Q6 is the release 1.1 pair:
+``SIGNOFF OPEN`` with the open items of Q5, and its flat check passes. H2
+checked the package's stand-alone constraint files against E1's port
+slacks at every corner, and saw the check fail on a file with a wrong
+reference.
