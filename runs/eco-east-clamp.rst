@@ -56,7 +56,10 @@ Rotator to egress register, hold at FF (flow)           +30.7 ps      +36.1 ps
 Into a low-bit D pin, setup at SS (sign-off, S6 / E1)   +191.5 ps     +114.6 ps
 ======================================================  ============  ==========
 
-No path needed a resize, so none was made.
+No path needed a resize, so none was made. The stage's own check of the
+start cells was seen to fail once: a copy of the script that moves one
+start inverter by one site before the check stops with "ECO start cells
+moved 1, resized 0, removed 0".
 
 2 Function, run K1
 ==================
@@ -187,6 +190,22 @@ port, by 3.25 ps at SS:
 .. code-block:: text
 
    FAIL  func  SS setup rst_n: package 117.883 ps, sign-off 114.630 ps, difference +3.253 ps
+
+``make eco-handoff-checks`` then ran the views, constraint, pin mate and
+two-copy checks on the package and passed, and sign-off timed the ECO block
+with the package's files as the modes' constraints
+(``signoff/pelmo_cpe_package.toml``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   figures: period_ns=0.8888 setup_slack_ns=0.014317 hold_slack_ns=0.00527 ...
+
+Its hold slack at FF is 0.10 ps below E1's, the reference pin's early gap at
+FF.
 
 On the 1.0 layout the same generator chose another register, within
 0.33 ps, and the check passed there too. The first limit for one file a

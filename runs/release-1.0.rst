@@ -9,7 +9,7 @@ Run R1: release 1.0
 1 Run
 =====
 
-Release 1.0 is commit ``1ab0c6c``, tagged ``v1.0``. Run R1 cloned it into an
+Release 1.0 is commit ``1ab0c6c``. Run R1 cloned it into an
 empty folder and ran ``make release RELEASE_RUN=R1`` there, with a clean
 environment and an empty HOME. The target ran ``make ci``, ``make signoff``,
 ``make handoff`` and ``make handoff-checks`` in one piece, and every step

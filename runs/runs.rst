@@ -78,6 +78,10 @@ Q6     b865353   release 1.1 pair     -45.1       -1,536     -165.7     n/a     
                  check
 H2     e687c75   hand-off SDC check   n/a         n/a        n/a        n/a       n/a    n/a
                  on the ECO package
+R3     0e0759b   release 1.1: make    +14.3       0          +5.4       n/a       0      8,140.7
+                 release on a clean
+                 clone, ECO block
+                 and 1.1 pair
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -162,3 +166,9 @@ every own check on the ECO layout and passed. Q6 is the release 1.1 pair:
 checked the package's stand-alone constraint files against E1's port
 slacks at every corner, and saw the check fail on a file with a wrong
 reference.
+
+R3 is release 1.1 (run record "Run R3: release 1.1"): ``make release`` on a
+clean clone of ``0e0759b`` in 113 minutes, with ``SIGNOFF PASS`` for the
+ECO block and figures equal to E1, ``SIGNOFF OPEN`` for the 1.1 pair with
+only its listed items open, every own check passing, and the package of the
+ECO block built and checked.

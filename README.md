@@ -25,7 +25,14 @@ kept in the repository.
 | Release | Commit | Release run | What changed |
 |---|---|---|---|
 | 1.0 | `1ab0c6c` | R1 (`runs/release-1.0.rst`) | first release: block signed off, pair open on faults of the sign-off command |
-| 1.1 | recorded with its release run R3 | R3 | east components limited to -127 to 127 by a functional ECO; stand-alone hand-off SDC; sign-off's parasitics in the package; the views netlist without fill and taps |
+| 1.1 | `0e0759b` | R3 (`runs/release-1.1.rst`) | east components limited to -127 to 127 by a functional ECO; stand-alone hand-off SDC; sign-off's parasitics in the package; the views netlist without fill and taps |
+
+Release 1.1's run R3, `make release RELEASE_RUN=R3` on a clean clone of
+`0e0759b` with an empty HOME, ran CI, the sign-off of the ECO block and the
+1.1 pair, every own check, and the package of the ECO block with its checks
+in one piece in 113 minutes, and passed. CI (`.ci/run`) passed on a second
+clean clone of the same commit in 836 s. The commits after `0e0759b` change
+only documents: the run's record and the lines that name it.
 
 ## Status
 
@@ -41,8 +48,9 @@ the sign-off command (`tool:`) and its record stay open (run Q6).
 Block figures below come from run E1 on the tree of commit `b03ccf1`, own
 checks from F1, pair figures from Q6 and the hand-off constraint check from
 H2, all on the ECO layout built from commit `b03ccf1`'s scripts and listed
-in `runs/runs.rst` (run record `runs/eco-east-clamp.rst`). Release 1.0's
-figures are those of S6, Q5, W1 and H1 (`runs/release-1.0.rst`).
+in `runs/runs.rst` (run record `runs/eco-east-clamp.rst`). Release run R3
+reproduced every one of them on `0e0759b`. Release 1.0's figures are those
+of S6, Q5, W1 and H1 (`runs/release-1.0.rst`).
 
 ## Targets and results
 
@@ -141,7 +149,10 @@ Build results go to `build/`. The integration notes for the chip team are
   of the twelve block runs (K1).
 - The hand-off constraint files stand alone, and their port slacks equal
   sign-off's within 0.59 ps at SS, TT and FF (H2). A file with a wrong
-  reference fails the check.
+  reference fails the check. Timed by sign-off as the modes' constraints,
+  they pass its slack, sdc, constrained and exceptions checks (H2, R3).
+- Release 1.1 in one piece: `make release` on a clean clone of `0e0759b`
+  (R3), with the same figures as E1, F1, Q6 and H2.
 - `pelmo_pair_eco`: the flat timing check passes every port and the ring,
   setup and hold, flat and from the models, in both modes at SS, TT and FF,
   and every DRC marker is a memory landing pad (Q6).
