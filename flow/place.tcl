@@ -19,7 +19,12 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # A quick placement by wire length gives the flops their places, so the
 # chains can be stitched by location before the placement that counts.
+# Release 2.0 fixes its spare cells in between, so that the spare flops
+# join the chains like any other.
 global_placement -density $place_density -random_seed $place_seed
+if {[info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES) ne ""} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # ----------------------------------------------------------------------------

@@ -109,3 +109,38 @@ set scan_chains        8
 set scan_slice_height  4.32
 set scan_buffer_master BUFx2_ASAP7_75t_R
 set report_paths       10
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# No group may stand under an M7 band, so the groups form columns flanking
+# each band, in rows spread evenly over the core height. A group blocked by
+# a macro moves to the nearest free spot within the search distance.
+set spare_prefix       spare_
+set spare_rows         7
+set spare_group_rows   4
+set spare_search       15.0
+
+# Gates of a group with their count and the tie level of their inputs. NAND2
+# inputs start high and the others low, so that a NAND2 or NOR2 taken as an
+# inverter needs only one pin moved.
+set spare_gates {
+    INVx1_ASAP7_75t_L     2  low
+    INVx2_ASAP7_75t_L     1  low
+    BUFx2_ASAP7_75t_L     1  low
+    NAND2x1_ASAP7_75t_L   1  high
+    NAND2x2_ASAP7_75t_L   1  high
+    NOR2x1_ASAP7_75t_L    1  low
+    NOR2x2_ASAP7_75t_L    1  low
+    AOI21x1_ASAP7_75t_L   1  low
+    OAI21x1_ASAP7_75t_L   1  low
+    AO22x1_ASAP7_75t_L    1  low
+    XOR2x1_ASAP7_75t_L    1  low
+    INVx1_ASAP7_75t_SL    1  low
+    INVx2_ASAP7_75t_SL    1  low
+    NAND2x1_ASAP7_75t_SL  1  high
+    NAND2x2_ASAP7_75t_SL  1  high
+}
+set spare_flop         SDFHx1_ASAP7_75t_R
+set spare_tie_low      TIELOx1_ASAP7_75t_R
+set spare_tie_high     TIEHIx1_ASAP7_75t_R

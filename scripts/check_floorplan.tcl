@@ -81,10 +81,28 @@ close $stream
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {$used / $core_area}]
 check {$components > 0} "$components components read after the scan swap"
-# The outline was sized to the target at RTL freeze. Cells that a later fix
-# adds raise the utilization of the fixed outline, by at most one point.
-check {$utilization >= $target_utilization - 0.005 && $utilization <= $target_utilization + 0.010} \
-    [format "utilization after the scan swap %.2f%% (target %.1f%%, at most one point above)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+set spare_cells 0
+set spare_area  0.0
+foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + [area_um2 [$inst getMaster]]}]
+    }
+}
+set with_spares [expr {($used + $spare_area) / $core_area}]
+if {[info exists ::env(CHECK_UTILIZATION_MAX)] && $::env(CHECK_UTILIZATION_MAX) ne ""} {
+    # A faster grade keeps the frozen outline, so its utilization is an outcome held only to a maximum
+    set utilization_max $::env(CHECK_UTILIZATION_MAX)
+    check {$utilization <= $utilization_max} \
+        [format "utilization after the scan swap %.2f%% (at most %.1f%%)" [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
+    check {$with_spares <= $utilization_max} \
+        [format "utilization with %d spare cells %.2f%% (at most %.1f%%)" $spare_cells [expr {100 * $with_spares}] [expr {100 * $utilization_max}]]
+} else {
+    # The outline was sized to the target at RTL freeze. Cells that a later fix
+    # adds raise the utilization of the fixed outline, by at most one point.
+    check {$utilization >= $target_utilization - 0.005 && $utilization <= $target_utilization + 0.010} \
+        [format "utilization after the scan swap %.2f%% (target %.1f%%, at most one point above)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
 check {$plain_flops == 0 && $scan_flops > 0} "$scan_flops flops swapped to SDFHx1, $plain_flops plain flops left"
 
 # ----------------------------------------------------------------------------
@@ -415,7 +433,18 @@ foreach inst [$block getInsts] {
 check {$chain_errors == 0} "chains are simple paths"
 check {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} \
     "$scan_chains balanced chains (lengths $lengths)"
+set spare_flops 0
+set chained_spares 0
+foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        incr spare_flops
+        if {[dict exists $chained [$inst getName]]} {
+            incr chained_spares
+        }
+    }
+}
 check {[dict size $chained] == $all_flops} "every scan flop on a chain ([dict size $chained] of $all_flops)"
+check {$chained_spares == $spare_flops} "every spare flop on a chain ($chained_spares of $spare_flops, included above)"
 check {$enable_errors == 0} "every SE pin driven from w_scan_en through repeaters ($enable_errors not)"
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
