@@ -16,6 +16,9 @@ VIEWS_DIR      ?= build/$(DESIGN)/views
 VIEW_CHECK_DIR ?= build/$(DESIGN)/check_views
 SDC_DIR        ?= constraints
 FUNC_SDC       ?= $(SDC_DIR)/$(DESIGN).func.sdc
+SHIFT_SDC      ?= $(SDC_DIR)/$(DESIGN).shift.sdc
+MODE_SDC_func   = $(FUNC_SDC)
+MODE_SDC_shift  = $(SHIFT_SDC)
 CORNERS        := ss tt ff
 
 BACKEND_COMMON := flow/libraries.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl
@@ -114,8 +117,8 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Final timing by mode
 # ----------------------------------------------------------------------------
-$(REPORT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/final.spef flow/timing_report.tcl $(SDC_DIR)/$(DESIGN).%.sdc
-	$(call backend_stage,flow/timing_report.tcl,timing_$*,MODE=$* SDC=$(SDC_DIR)/$(DESIGN).$*.sdc)
+$(REPORT_DIR)/timing_%.rpt: $(LAYOUT_DIR)/final.spef flow/timing_report.tcl $$(MODE_SDC_$$*)
+	$(call backend_stage,flow/timing_report.tcl,timing_$*,MODE=$* SDC=$(MODE_SDC_$*))
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -127,18 +130,12 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.spef tools/views_session.tcl f
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_ss.lib flow/abstract_bands.py
 	$(PYTHON) flow/abstract_bands.py $(VIEWS_DIR)/$(DESIGN)_blocked.lef $@
 
-$(VIEWS_DIR)/$(DESIGN).%.sdc: $(SDC_DIR)/$(DESIGN).%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	cp $< $@
 
 VIEWS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
          $(VIEWS_DIR)/$(DESIGN).lef \
-         $(VIEWS_DIR)/$(DESIGN).gds \
-         $(VIEWS_DIR)/$(DESIGN).func.sdc \
-         $(VIEWS_DIR)/$(DESIGN).shift.sdc
+         $(VIEWS_DIR)/$(DESIGN).gds
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed block
@@ -188,7 +185,9 @@ backend: gds timing views $(LAYOUT_DIR)/routed.png
 # ----------------------------------------------------------------------------
 # The committed picture is the routed one, reduced to 640 pixels wide and
 # 96 colours, so that it stays near 150 kB
+DOC_PICTURE ?= doc/images/pelmo_cpe_routed.png
+
 .PHONY: doc-picture
 doc-picture: $(LAYOUT_DIR)/routed.png
-	@mkdir -p doc/images
-	convert -resize 640x -colors 96 $< png8:doc/images/pelmo_cpe_routed.png
+	@mkdir -p $(dir $(DOC_PICTURE))
+	convert -resize 640x -colors 96 $< png8:$(DOC_PICTURE)

@@ -16,8 +16,9 @@ four-state:
 # ----------------------------------------------------------------------------
 POWER_DIR        ?= build/$(DESIGN)/power
 SIGNOFF_REPORT   ?= build/signoff/$(DESIGN)/report.json
+LIMITS_FILE      ?= signoff/$(DESIGN).limits.toml
 POWER_ENV         = FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=$(DESIGN) LAYOUT_DIR=$(LAYOUT_DIR) \
-                    POWER_DIR=$(POWER_DIR)
+                    POWER_DIR=$(POWER_DIR) SDC=$(FUNC_SDC) LIMITS=$(LIMITS_FILE)
 
 # The TT total is held to the sign-off run's, read from its report unless
 # SIGNOFF_POWER_MW is given

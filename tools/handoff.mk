@@ -52,11 +52,11 @@ $(HANDOFF_NETLISTS) &: $(LAYOUT_DIR)/final.odb
 HANDOFF_SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 HANDOFF_SDC_DIR     ?= $(VIEWS_DIR)/standalone
 HANDOFF_SDC_LIST    := $(HANDOFF_SDC_DIR)/files.txt
-HANDOFF_SDC_MODES   := $(foreach mode,$(HANDOFF_MODES),$(mode) $(SDC_DIR)/$(DESIGN).$(mode).sdc)
+HANDOFF_SDC_MODES   := $(foreach mode,$(HANDOFF_MODES),$(mode) $(MODE_SDC_$(mode)))
 
 $(HANDOFF_SDC_LIST): $(LAYOUT_DIR)/final_timing.v \
                      $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF_OUT)/parasitics/$(corner).spef) \
-                     $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/$(DESIGN).$(mode).sdc) \
+                     $(foreach mode,$(HANDOFF_MODES),$(MODE_SDC_$(mode))) \
                      scripts/write_handoff_sdc.tcl scripts/handoff_session.tcl flow/libraries.tcl
 	DESIGN_NAME=$(DESIGN) FLOW_HOME=$(FLOW_HOME) STA=$(STA) \
 	  HANDOFF_SDC_LAYOUT=$(LAYOUT_DIR) HANDOFF_SDC_PARASITICS=$(HANDOFF_SIGNOFF_OUT)/parasitics \
@@ -87,12 +87,16 @@ HANDOFF_FILES := \
   $(foreach corner,$(CORNERS), \
   spef           $(corner) $(HANDOFF_SIGNOFF_OUT)/parasitics/$(call upper,$(corner)).spef $(DESIGN)_$(corner).spef)
 
-HANDOFF_ARGUMENTS := $(shell printf -- '--file %s %s %s %s ' $(HANDOFF_FILES))
+# Views that a grade adds, four words each as above
+HANDOFF_EXTRA_FILES ?=
+HANDOFF_GRADE       ?= 1.125 GHz
+
+HANDOFF_ARGUMENTS := $(shell printf -- '--file %s %s %s %s ' $(HANDOFF_FILES) $(HANDOFF_EXTRA_FILES))
 
 .PHONY: handoff
 handoff: $(VIEWS) $(HANDOFF_NETLISTS) $(LAYOUT_DIR)/final.spef $(HANDOFF_SDC_LIST) scripts/handoff_manifest.py
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) \
-	  --design $(DESIGN) --run-name '$(RUN_NAME)' --memories '$(HANDOFF_MEMORIES)' \
+	  --design $(DESIGN) --grade '$(HANDOFF_GRADE)' --run-name '$(RUN_NAME)' --memories '$(HANDOFF_MEMORIES)' \
 	  $(HANDOFF_ARGUMENTS) --file-list $(HANDOFF_SDC_LIST)
 
 # ----------------------------------------------------------------------------
@@ -120,13 +124,14 @@ check-handoff-sdc:
 # the package's files as the modes' SDC. Its configuration names one file a
 # mode, so a package with a file for each corner fails here.
 HANDOFF_SIGNOFF_CHECK_OUT ?= build/signoff/$(DESIGN)_package
+HANDOFF_SIGNOFF_CONFIG    ?= signoff/$(DESIGN)_package.toml
 
 .PHONY: handoff-signoff
 handoff-signoff:
 	test -f $(HANDOFF_DIR)/MANIFEST
 	! awk '$$2 == "sdc" && $$3 ~ /\// { found = 1 } END { exit !found }' $(HANDOFF_DIR)/MANIFEST \
 	  || { echo "$(HANDOFF_DIR): one SDC file a corner, which sign-off cannot take as a mode's"; exit 1; }
-	$(SIGNOFF) run signoff/$(DESIGN)_package.toml -D package=$(HANDOFF_DIR) -D layout=$(LAYOUT_DIR) \
+	$(SIGNOFF) run $(HANDOFF_SIGNOFF_CONFIG) -D package=$(HANDOFF_DIR) -D layout=$(LAYOUT_DIR) \
 	  --only slack,sdc,constrained,exceptions -j $(HANDOFF_JOBS) --out $(HANDOFF_SIGNOFF_CHECK_OUT)
 
 # Every check runs, and the target fails if any did. The ring timing reads

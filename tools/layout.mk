@@ -14,6 +14,9 @@ LAYOUT_NETLIST    ?= $(SYNTH_NETLIST)
 LAYOUT_SDC        ?= $(SYNTH_SDC)
 LAYOUT_MACRO_LIBS ?= $(MACRO_LIBS)
 
+# Spare cell groups after the first placement: empty for releases 1.0 and 1.1
+LAYOUT_SPARES     ?=
+
 LAYOUT_SETTINGS := flow/settings.tcl flow/read_libraries.tcl
 
 # Each stage runs in a session of its own and leaves an .odb and a DEF
@@ -21,7 +24,8 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) \
              LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
              LAYOUT_SDC=$(LAYOUT_SDC) \
              LAYOUT_MACRO_LIBS='$(LAYOUT_MACRO_LIBS)' \
-             LAYOUT_DIR=$(LAYOUT_DIR)
+             LAYOUT_DIR=$(LAYOUT_DIR) \
+             LAYOUT_SPARES='$(LAYOUT_SPARES)'
 
 # $(call layout_stage,SCRIPT,LOG)
 define layout_stage
@@ -41,7 +45,7 @@ $(LAYOUT_DIR)/2_scan_swap.odb: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SETTINGS) 
 $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan_swap.odb $(LAYOUT_SETTINGS) flow/pdn.tcl
 	$(call layout_stage,flow/pdn.tcl,3_pdn)
 
-$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/place.tcl flow/scan_stitch.tcl
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 	$(call layout_stage,flow/place.tcl,4_place)
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/4_place.odb flow/picture.tcl
@@ -59,9 +63,11 @@ layout-picture: $(LAYOUT_DIR)/placed.png
 CHECK_SWAP_DEF    ?= $(LAYOUT_DIR)/2_scan_swap.def
 CHECK_PLACED_DEF  ?= $(LAYOUT_DIR)/4_place.def
 CHECK_PLACED_FROM ?= $(LAYOUT_DIR)/4_place.odb
+CHECK_UTILIZATION_MAX ?=
 CHECK_ENV = $(LAYOUT_ENV) \
             CHECK_SWAP_DEF=$(CHECK_SWAP_DEF) \
-            CHECK_PLACED_DEF=$(CHECK_PLACED_DEF)
+            CHECK_PLACED_DEF=$(CHECK_PLACED_DEF) \
+            CHECK_UTILIZATION_MAX=$(CHECK_UTILIZATION_MAX)
 
 layout-checks: $(CHECK_PLACED_FROM)
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

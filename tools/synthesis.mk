@@ -129,7 +129,8 @@ define eqcheck_job
 	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved equal"; exit 1; fi
 endef
 
-EQ_SYNTH_DIR := build/$(DESIGN)/eqcheck/synth
+EQ_DIR       ?= build/$(DESIGN)/eqcheck
+EQ_SYNTH_DIR := $(EQ_DIR)/synth
 
 $(EQ_SYNTH_DIR).sha256: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.job.in,points=$(ESTIMATE_POINTS))
@@ -143,7 +144,7 @@ equiv: $(EQ_SYNTH_DIR)/passed
 
 # The placed netlist holds scan, which the RTL lacks: it is compared with scan
 # enable low, without the scan outputs, and with the tap cells left out.
-EQ_PLACED_DIR  := build/$(DESIGN)/eqcheck/placed
+EQ_PLACED_DIR  := $(EQ_DIR)/placed
 EQ_PLACED_JOB  := constants: {w_scan_en: 0}\nignored_cells: ['TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_SL']
 
 # The layout include names the placed netlist, after this file is read.
