@@ -47,6 +47,7 @@ include tools/handoff.mk
 include scripts/mutant_proofs.mk
 include eco/source.mk
 include tools/eco.mk
+include tools/grade.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off checks
@@ -75,65 +76,78 @@ $(foreach level,$(EARLY_LEVELS),early-$(level)): early-%: FORCE
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The layout include gives the placement, its DEF and netlist, and the
-# floorplan check. Without it CI fails. The function checks of release 1.0
-# and of the patched release 1.1 RTL run side by side.
-LAYOUT_PLACE_TARGET ?= place
-LAYOUT_CHECK_TARGET ?= layout-checks
-PLACED_DEF          ?= $(LAYOUT_DIR)/4_place.def
-PLACED_NETLIST      ?= $(LAYOUT_DIR)/4_place.v
+# CI places one base, the 2.0 base, with its spare cells, and checks its
+# equivalence, constraints, floorplan, chains and spares. The function checks
+# run once for each RTL: release 1.0's, and the patched one that releases 1.1
+# and 2.0 share.
+PLACED_DEF     ?= $(LAYOUT_DIR)/4_place.def
+PLACED_NETLIST ?= $(LAYOUT_DIR)/4_place.v
 
 .PHONY: ci
 ci:
-	test -f tools/layout.mk || { echo "tools/layout.mk is missing: nothing to place"; exit 1; }
-	$(MAKE) --no-print-directory -j 2 test test-eco
-	$(MAKE) --no-print-directory $(LAYOUT_PLACE_TARGET)
-	$(MAKE) --no-print-directory equiv-placed
-	$(MAKE) --no-print-directory early EARLY_DB_$(DESIGN)=$(PLACED_DEF) EARLY_STEP_$(DESIGN)=$(LAYOUT_PLACE_TARGET)
-	$(MAKE) --no-print-directory $(LAYOUT_CHECK_TARGET)
+	test -f tools/grade.mk || { echo "tools/grade.mk is missing: nothing to place"; exit 1; }
+	$(MAKE) --no-print-directory -j 2 test test-1200
+	$(MAKE) --no-print-directory g2-place
+	$(MAKE) --no-print-directory g2-equiv-placed
+	$(MAKE) --no-print-directory g2-early pair-1200-early
+	$(MAKE) --no-print-directory g2-layout-checks
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Rebuilds release 1.0 to GDS, the ECO block of release 1.1 on it and the 1.1
-# pair over that block, runs the sign-off command on the released levels and
-# then the project's own checks on the ECO layout and the pair. Every check
-# runs, and the target fails if any did. The block's run records its figures
-# in runs/signoff.csv; the pair's compares, as its record stays open until it
-# is signed off.
+# Rebuilds release 1.0 to GDS, the ECO block of release 1.1 on it, the 1.1
+# pair over that block, and the 2.0 base and its pair. It runs the sign-off
+# command on the 1.1 and 2.0 levels and then the project's own checks on both
+# layouts and pairs. Every check runs, and the target fails if any did. The
+# blocks' runs record their figures in runs/signoff.csv; the pairs' compare,
+# as their records stay open until they are signed off.
 SIGNOFF_RECORD    ?= --record
 SIGNOFF_JOBS      ?= 8
 PAIR_SIGNOFF_JOBS ?= 6
 
-# The pair's run reads the block's report, so it starts after it, beside the
-# own checks of the ECO layout.
+# $(call signoff_run,CONFIG,OPTIONS): in the background, with its log kept
+define signoff_run
+$(SIGNOFF) run signoff/$(1).toml $(2) > build/signoff/$(1).log 2>&1
+endef
+
+# A pair's run reads its block's report, so it starts after it. Two runs go
+# side by side with the own checks, to keep within the machine's memory.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory backend
 	$(MAKE) --no-print-directory eco-synth eco-backend
 	$(MAKE) --no-print-directory pair-eco-layout
+	$(MAKE) --no-print-directory g2-backend
+	$(MAKE) --no-print-directory pair-1200-layout
+	mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/pelmo_cpe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	mkdir -p build/signoff; \
-	$(SIGNOFF) run signoff/pelmo_pair_eco.toml -j $(PAIR_SIGNOFF_JOBS) > build/signoff/pelmo_pair_eco.log 2>&1 & pair=$$!; \
+	$(call signoff_run,pelmo_cpe_eco,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) & eco=$$!; \
+	$(call signoff_run,pelmo_cpe_1200,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) & grade=$$!; \
+	wait $$eco || status=1; wait $$grade || status=1; \
+	cat build/signoff/pelmo_cpe_eco.log build/signoff/pelmo_cpe_1200.log; \
+	$(call signoff_run,pelmo_pair_eco,-j $(PAIR_SIGNOFF_JOBS)) & pair=$$!; \
+	$(call signoff_run,pelmo_pair_1200,-j $(PAIR_SIGNOFF_JOBS)) & pair_grade=$$!; \
 	$(MAKE) --no-print-directory eco-checks || { echo "FAILED: eco-checks"; status=1; }; \
-	wait $$pair || status=1; \
-	cat build/signoff/pelmo_pair_eco.log; \
+	$(MAKE) --no-print-directory g2-checks || { echo "FAILED: g2-checks"; status=1; }; \
+	wait $$pair || status=1; wait $$pair_grade || status=1; \
+	cat build/signoff/pelmo_pair_eco.log build/signoff/pelmo_pair_1200.log; \
 	$(MAKE) --no-print-directory pair-eco-checks || { echo "FAILED: pair-eco-checks"; status=1; }; \
+	$(MAKE) --no-print-directory pair-1200-checks || { echo "FAILED: pair-1200-checks"; status=1; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
-# CI, the sign-off of release 1.1's levels, the hand-off package of the ECO
-# block and its checks, in one piece from a clean checkout. Every step runs,
-# and the target fails if any did.
+# CI, the sign-off of every release's levels, the hand-off packages of the
+# 1.1 ECO block and the 2.0 base and their checks, in one piece from a clean
+# checkout. Every step runs, and the target fails if any did.
 RELEASE_RUN ?= unnamed
 
 .PHONY: release
 release:
 	status=0; \
-	for step in ci signoff "eco-handoff RUN_NAME=$(RELEASE_RUN)" "eco-handoff-checks RUN_NAME=$(RELEASE_RUN)"; do \
+	for step in ci signoff "eco-handoff RUN_NAME=$(RELEASE_RUN)" "eco-handoff-checks RUN_NAME=$(RELEASE_RUN)" \
+	    "g2-handoff RUN_NAME=$(RELEASE_RUN)" "g2-handoff-checks RUN_NAME=$(RELEASE_RUN)"; do \
 	  echo "=== make $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: make $$step"; status=1; }; \
 	done; \

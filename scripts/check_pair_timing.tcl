@@ -119,7 +119,8 @@ if {[info exists ::env(PAIR_TIMING_VIEW)]} {
     # Constraints and slack
     # ------------------------------------------------------------------------
     set ::clock_tree_built 1
-    read_sdc [require_file $root/constraints/pelmo_pair.$mode.sdc]
+    set sdc_name PAIR_TIMING_[string toupper $mode]_SDC
+    read_sdc [require_file [expr {[info exists ::env($sdc_name)] ? $::env($sdc_name) : "$root/constraints/pelmo_pair.$mode.sdc"}]]
 
     proc worst {side args} {
         set ends [find_timing_paths {*}$args -path_delay $side -group_path_count 1]

@@ -71,6 +71,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
 parser.add_argument("--design", required=True)
 parser.add_argument("--run-name", required=True)
+parser.add_argument("--grade", required=True, help="speed grade and release, as printed")
 parser.add_argument("--memories", required=True, help="regular expression of the memory cell names")
 parser.add_argument("--file", nargs=4, action="append", required=True,
                     metavar=("KIND", "SCOPE", "SOURCE", "NAME"))
@@ -138,6 +139,7 @@ header = ("file", "kind", "corner/mode", "bytes", "sha256")
 widths = [max(len(row[column]) for row in rows + [header]) for column in range(4)]
 with open(os.path.join(arguments.out, "MANIFEST"), "w") as stream:
     stream.write(f"design    {arguments.design}\n")
+    stream.write(f"grade     {arguments.grade}\n")
     stream.write(f"commit    {commit}\n")
     stream.write(f"dirty     {f'yes, {len(changes)} changed or untracked files' if changes else 'no'}\n")
     stream.write(f"run       {arguments.run_name}\n\n")
@@ -162,8 +164,9 @@ def sdc_scope():
 revision = f"commit {commit[:12]}{' with local changes' if changes else ''}"
 placed = ", ".join(f"{count} of {name}" for name, count in memories)
 paragraphs = [
-    f"The package holds the routed block {arguments.design}, built from {revision} "
-    f"in run {arguments.run_name}. MANIFEST lists every file with its size and SHA-256.",
+    f"The package holds the routed block {arguments.design} of the {arguments.grade} grade, "
+    f"built from {revision} in run {arguments.run_name}. MANIFEST lists every file with "
+    "its size and SHA-256.",
     f"The GDS ({named('gds')}) contains the routed block with its {physical['filler']:,} filler "
     f"and {physical['tap']:,} tap cells. The memories ({placed}) are references to cells "
     f"without content, which must be replaced by the memory vendor's layout at the chip merge.",
@@ -178,6 +181,12 @@ paragraphs = [
     "them from the clock pin of one register near that mean (-reference_pin). The "
     "header of each file names the pin and gives its arrival at each corner.",
 ]
+if named("spares"):
+    paragraphs.append(
+        f"The spare cell list ({named('spares')}) gives every spare gate and flop with its "
+        "group, master and place. Gate inputs are tied and outputs open; each spare flop "
+        "is clocked, on a scan chain and has its D tied, so a metal-only change rewires "
+        "only D and Q.")
 title = f"{arguments.design} hand-off views"
 with open(os.path.join(arguments.out, "README"), "w") as stream:
     stream.write(f"{title}\n{'=' * len(title)}\n")
