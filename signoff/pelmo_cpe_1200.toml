@@ -53,3 +53,14 @@ hold   = { w_scan_en = 0 }
 ports  = ["n_scan_in*", "s_scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# No drawn mutant lands in the east clamp, so this one is planted by hand. It
+# patches the copy that make eco-source wrote, which the run copies with the
+# build folder.
+[[fault]]
+name  = "east_clamp_removed"
+patch = "tests/faults/east_clamp_removed.patch"
+fails = "bench"

@@ -86,3 +86,14 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 88
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# No drawn mutant lands in the east clamp, so this one is planted by hand. It
+# patches the copy that make eco-source wrote, which the run copies with the
+# build folder.
+[[fault]]
+name  = "east_clamp_removed"
+patch = "tests/faults/east_clamp_removed.patch"
+fails = "bench"
