@@ -17,6 +17,9 @@
 # remaining named net is equal. The mutant's own logic is then unused, and
 # is removed first.
 # Together they prove the mutant equal at the ports. Exit 0 only then.
+#
+# SOURCE_DIR and DESIGN_JSON select another copy of the RTL, such as the
+# patched release 1.1 sources under build/eco. The patch still names rtl/.
 
 set -o pipefail
 PATCH=$1
@@ -24,6 +27,8 @@ OUT=$2
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 TIME_LIMIT=${TIME_LIMIT:-3600}
 ENGINE_LIMIT=${ENGINE_LIMIT:-600}
+SOURCE_DIR=${SOURCE_DIR:-rtl}
+DESIGN_JSON=${DESIGN_JSON:-designs/pelmo_cpe.json}
 
 if [ ! -f "$PATCH" ] || [ -z "$OUT" ]; then
   echo "usage: prove_mutant.sh PATCH OUT_DIR"
@@ -47,17 +52,29 @@ fi
 # ----------------------------------------------------------------------------
 rm -rf "$OUT"
 mkdir -p "$OUT/gate"
-cp -r "$ROOT/rtl" "$OUT/gate/rtl"
+[ -d "$ROOT/$SOURCE_DIR" ] || { echo "FAIL no sources in $SOURCE_DIR"; exit 1; }
+cp -r "$ROOT/$SOURCE_DIR" "$OUT/gate/rtl"
 patch -s -p1 -d "$OUT/gate" < "$PATCH" || { echo "FAIL patch does not apply"; exit 1; }
 
 FILES=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-        "$ROOT/designs/pelmo_cpe.json")
+        "$ROOT/$DESIGN_JSON") || { echo "FAIL reading $DESIGN_JSON"; exit 1; }
+for file in $FILES; do
+  case $file in
+    "$SOURCE_DIR"/*) ;;
+    *) echo "FAIL $file lies outside $SOURCE_DIR"; exit 1 ;;
+  esac
+done
 
 for side in gold gate; do
-  if [ $side = gold ]; then base=$ROOT; else base=$OUT/gate; fi
   {
     echo "read_slang --top pelmo_cpe --ignore-timing --ignore-assertions --unroll-limit 100000 \\"
-    for file in $FILES; do echo "  $base/$file \\"; done
+    for file in $FILES; do
+      if [ $side = gold ]; then
+        echo "  $ROOT/$file \\"
+      else
+        echo "  $OUT/gate/rtl/${file#"$SOURCE_DIR"/} \\"
+      fi
+    done
     echo "  $ROOT/scripts/mutant_macros.sv"
     echo "hierarchy -top pelmo_cpe"
     echo "proc"
