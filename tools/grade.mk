@@ -72,12 +72,14 @@ g2-layout-checks: g2-place
 # ----------------------------------------------------------------------------
 # Clock tree to views
 # ----------------------------------------------------------------------------
-.PHONY: g2-backend g2-checks g2-spares g2-dropin g2-picture
+.PHONY: g2-backend g2-checks g2-spares g2-dropin g2-doc
 g2-backend: g2-place
 	$(G2_MAKE) backend
 
-g2-picture: g2-backend
+# The committed picture and spare list of the routed 2.0 base
+g2-doc: g2-spares
 	$(G2_MAKE) doc-picture DOC_PICTURE=doc/images/pelmo_cpe_1200_routed.png
+	cp $(G2_DIR)/spares.csv doc/pelmo_cpe_1200_spares.csv
 
 g2-spares: $(G2_DIR)/layout/final.def
 	$(PYTHON) scripts/check_spares.py $< $(G2_DIR)/spares.csv
