@@ -15,6 +15,22 @@ pelmo_cpe,setup_slack_ns,0.01431
 pelmo_cpe,synth_cells,51098
 pelmo_cpe,timed_endpoints,37152
 pelmo_cpe,wire_length_um,215782
+pelmo_cpe_1200,bench_latency_cycles,92
+pelmo_cpe_1200,bench_symbols_per_cycle,4
+pelmo_cpe_1200,cell_area_um2,8413.55
+pelmo_cpe_1200,core_area_um2,17084.5
+pelmo_cpe_1200,die_area_um2,17662.1
+pelmo_cpe_1200,die_aspect,1.4
+pelmo_cpe_1200,excepted_endpoints,0
+pelmo_cpe_1200,exceptions,2
+pelmo_cpe_1200,hold_slack_ns,0.010058
+pelmo_cpe_1200,latency_spread_cycles,0
+pelmo_cpe_1200,period_ns,0.8333
+pelmo_cpe_1200,power_mw,68.798
+pelmo_cpe_1200,setup_slack_ns,0.032477
+pelmo_cpe_1200,synth_cells,52549
+pelmo_cpe_1200,timed_endpoints,37236
+pelmo_cpe_1200,wire_length_um,220446
 pelmo_cpe_eco,bench_latency_cycles,92
 pelmo_cpe_eco,bench_symbols_per_cycle,4
 pelmo_cpe_eco,cell_area_um2,8140.7
