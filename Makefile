@@ -97,21 +97,22 @@ ci:
 # ----------------------------------------------------------------------------
 # Rebuilds release 1.0 to GDS, the ECO block of release 1.1 on it, the 1.1
 # pair over that block, and the 2.0 base and its pair. It runs the sign-off
-# command on the 1.1 and 2.0 levels and then the project's own checks on both
-# layouts and pairs. Every check runs, and the target fails if any did. The
-# blocks' runs record their figures in runs/signoff.csv; the pairs' compare,
-# as their records stay open until they are signed off.
+# command on every block and pair and then the project's own checks on the
+# 1.1 and 2.0 layouts and pairs. Every check runs, and the target fails if any
+# did. The blocks' runs record their figures in runs/signoff.csv; the pairs'
+# compare, as their records stay open until they are signed off.
 SIGNOFF_RECORD    ?= --record
 SIGNOFF_JOBS      ?= 8
 PAIR_SIGNOFF_JOBS ?= 6
 
-# $(call signoff_run,CONFIG,OPTIONS): in the background, with its log kept
+# $(call signoff_run,CONFIG,OPTIONS): its log kept beside its folder
 define signoff_run
 $(SIGNOFF) run signoff/$(1).toml $(2) > build/signoff/$(1).log 2>&1
 endef
 
-# A pair's run reads its block's report, so it starts after it. Two runs go
-# side by side with the own checks, to keep within the machine's memory.
+# A block's whole run needs about half the machine's memory, so the blocks
+# run one at a time, each beside a pair's run or the own checks. A pair's
+# run reads its block's report and starts after it.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory backend
@@ -121,17 +122,21 @@ signoff:
 	$(MAKE) --no-print-directory pair-1200-layout
 	mkdir -p build/signoff
 	status=0; \
-	$(call signoff_run,pelmo_cpe_eco,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) & eco=$$!; \
-	$(call signoff_run,pelmo_cpe_1200,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) & grade=$$!; \
-	wait $$eco || status=1; wait $$grade || status=1; \
-	cat build/signoff/pelmo_cpe_eco.log build/signoff/pelmo_cpe_1200.log; \
+	$(call signoff_run,pelmo_cpe_eco,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) || status=1; \
+	cat build/signoff/pelmo_cpe_eco.log; \
 	$(call signoff_run,pelmo_pair_eco,-j $(PAIR_SIGNOFF_JOBS)) & pair=$$!; \
-	$(call signoff_run,pelmo_pair_1200,-j $(PAIR_SIGNOFF_JOBS)) & pair_grade=$$!; \
+	$(call signoff_run,pelmo_cpe_1200,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) || status=1; \
+	cat build/signoff/pelmo_cpe_1200.log; \
 	$(MAKE) --no-print-directory eco-checks || { echo "FAILED: eco-checks"; status=1; }; \
+	wait $$pair || status=1; \
+	cat build/signoff/pelmo_pair_eco.log; \
+	$(call signoff_run,pelmo_pair_1200,-j $(PAIR_SIGNOFF_JOBS)) & pair=$$!; \
+	$(call signoff_run,pelmo_cpe,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) || status=1; \
+	cat build/signoff/pelmo_cpe.log; \
 	$(MAKE) --no-print-directory g2-checks || { echo "FAILED: g2-checks"; status=1; }; \
-	wait $$pair || status=1; wait $$pair_grade || status=1; \
-	cat build/signoff/pelmo_pair_eco.log build/signoff/pelmo_pair_1200.log; \
 	$(MAKE) --no-print-directory pair-eco-checks || { echo "FAILED: pair-eco-checks"; status=1; }; \
+	wait $$pair || status=1; \
+	cat build/signoff/pelmo_pair_1200.log; \
 	$(MAKE) --no-print-directory pair-1200-checks || { echo "FAILED: pair-1200-checks"; status=1; }; \
 	exit $$status
 

@@ -328,6 +328,79 @@ constraint files stand alone. Runs are named as in the run table.
        project check on the ECO layout.
      - band check of run F1 (``make eco-checks``)
 
+1.4 Review of the 1.2 GHz grade
+-------------------------------
+
+Release 2.0 is a new base of the release 1.1 function at 0.8333 ns, with
+the same pins and outline and with spare cells (specification, section 17).
+Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-25
+     - high
+     - A spare scan flop left outside the chains and the clock tree, with
+       its SE tied, fails the chain check (every SDFH on a chain, every SE
+       from ``w_scan_en``) and the clock-tree check, which finds a register
+       clock pin with no arrival. An ECO that uses such a flop changes the
+       frozen tree and leaves the new register unscanned, and stitching it
+       in by metal unbalances a chain (1,141 against 1,139).
+     - A spare flop has only its D tied. Its clock pin is on ``clk`` before
+       the tree is built, without dont_touch, and it is stitched into the
+       nearest chain with SE from ``w_scan_en``. A later ECO rewires only D
+       and Q.
+     - chain, clock-tree and spare checks on the 2.0 layout with the 42
+       spare flops counted (chains of 1,144 and 1,145 flops, insertion
+       256.0 ps, skew 35.5 ps), scan shift through all eight chains of the
+       2.0 netlist (run F2)
+   * - DR-26
+     - medium
+     - The floorplan check holds utilization after the scan swap to 51.5%
+       to 53.0%. Synthesis at the shorter period and the spares exceed
+       that window in the fixed outline, so every 2.0 landing would fail
+       CI.
+     - For 2.0 utilization is an outcome of the fixed outline, held to at
+       most 56% by the floorplan check. The window of 1.0 and 1.1 stays.
+     - floorplan check on the 2.0 base in CI: 53.07% after the scan swap,
+       53.57% with the spares (runs G3 and F2)
+   * - DR-27
+     - medium
+     - Every path loses 55.5 ps, not only the worst. The pair's flat port
+       path from ``w1_sof`` into copy 1's pattern-memory address had
+       +56.8 ps in Q6 and keeps +1.3 ps, and none of the planned levers
+       aims at it.
+     - The first step lists every path class under about 60 ps at 0.8888 ns
+       in the block's and the pair's reports, each with its planned fix.
+     - the list in the 2.0 run record (99 classes, 731 endpoints), the
+       pair's flat check at 0.8333 ns (run Q7: ``w1_sof`` into copy 1's
+       pattern memory keeps +8.7 ps of setup at SS)
+   * - DR-28
+     - low
+     - The kit has no MUX2, and a group of eight gate types in three
+       flavours is 25 cells. Covering the core within 15 µm needs at least
+       28 groups around the bands, about 700 cells or 1.4%, not 1%.
+     - Groups of twelve LVT gates (AO22 in place of MUX2), four SLVT
+       inverters and NAND2 gates, one scan flop and two ties; at least 30
+       groups, every logic cell within about 20 µm, about 1.5% of cells.
+     - the spare list ``doc/pelmo_cpe_1200_spares.csv`` and its check: 42
+       groups, 798 cells (1.52% of the synthesized cells), every logic
+       cell within 18.18 µm of a group (runs G3 and F2)
+   * - DR-29
+     - low
+     - CI took 631 s for 1.0 and 836 s for 1.1. A third RTL test, a second
+       synthesis and placement with equivalence and two more early checks
+       pass the 20-minute aim.
+     - CI places one base, the 2.0 base, and runs the function checks of
+       each distinct RTL. ``make signoff`` still builds every release.
+     - CI time on a clean clone, in the 2.0 release record
+
 2 Changes after the review
 ==========================
 

@@ -15,7 +15,8 @@ component that the output rotator gives as -128 therefore leaves as -127. The
 chip places 32 identical copies in one abutted column, joined from north to south by a
 configuration ring and eight scan chains.
 
-These notes describe release 1.1. Its block is the routed block of release
+These notes describe release 1.1, the 1.125 GHz part, and section 14 gives
+the 1.2 GHz grade of release 2.0. The block of release 1.1 is the routed block of release
 1.0 (signed off in run S6) with 24 cells added by a functional ECO. A copy
 holds the 51,098 cells of the release 1.0 synthesis, the 24 cells of the
 ECO, 9,113 registers and four memory macros. The ECO block was signed off in
@@ -515,3 +516,111 @@ ECO's cells and the 88 nets routed again and holds 149 fewer filler cells. The
 Liberty models were written again from the ECO block and stay within the views
 check's limit at every corner (F1, section 8). The east outputs are still
 register outputs, and the models have no arc from an input to an output.
+
+14 Release 2.0: the 1.2 GHz grade
+=================================
+
+Release 2.0 is Pelmo-CPE at 1.2 GHz (period 0.8333 ns), for a product that
+runs its subcarriers about 6% faster. It has the function of release 1.1,
+the same ports, pins, pin order, outline, M7 bands and 92 cycles of latency,
+so a copy of either grade drops into the same column. It is a new base,
+synthesized and laid out at the new period with 798 spare cells, and was
+signed off in run G4 with ``SIGNOFF PASS``. The figures of this section come
+from G4, the own checks of run F2 and the pair of run Q7.
+
+14.1 Package
+------------
+
+``make g2-handoff RUN_NAME=<run>`` writes ``build/handoff/pelmo_cpe_1200``
+with the files of section 1 and the spare list ``pelmo_cpe_spares.csv``.
+The MANIFEST names the grade (``grade 1.2 GHz``) beside the design and
+commit. ``make g2-dropin`` compares the 2.0 LEF with the 1.1 block's and
+fails on any difference in outline, pins (name, layer, shape and place) or
+band obstructions. In F2 all 199 pins and the M7 band obstructions were
+equal. The stand-alone constraint files refer the port delays to the clock
+pin of ``u_ml1.g_atan[1].u_atan.x_stage[3][9]$_DFF_P_``, within 0.369 ps of
+sign-off's reference at every corner.
+
+14.2 Timing at 1.2 GHz
+----------------------
+
+The port budgets are the picoseconds of the interface specification, and
+the uncertainty and derates are those of release 1.1. The table below gives
+the sign-off slacks of G4 beside those of release 1.1 (E1).
+
+==================================  ====================  ====================
+Figure                              1.125 GHz (E1)        1.2 GHz (G4)
+==================================  ====================  ====================
+Period                              0.8888 ns             0.8333 ns
+Setup at SS                         +14.3 ps              +32.5 ps
+Hold at FF                          +5.4 ps               +10.1 ps
+Output setup at SS                  +268.9 ps             +233.0 ps
+Scan shift setup at SS              +4,563 ps             +4,564 ps
+Mean clock arrival, SS              205.1 ps              210.7 ps
+Mean clock arrival, TT              150.3 ps              154.7 ps
+Mean clock arrival, FF              119.1 ps              122.6 ps
+Insertion delay and skew at SS      245.1 ps, 29.2 ps     256.0 ps, 35.5 ps
+(own check)
+IR drop, VDD                        0.84%                 0.89% (6.23 mV)
+==================================  ====================  ====================
+
+The clock reaches the registers of a 2.0 copy 3.5 to 5.6 ps later than
+those of a 1.1 copy. A column that mixes the grades, or a spine balanced for
+the other grade, must count that difference on the ring and scan paths
+between neighbours.
+
+14.3 Power
+----------
+
+The table below gives the power of one copy on the workload at 1.2 GHz
+(``make power-corners`` on the 2.0 layout, part of F2), with the memories at
+the 2.14 and 1.6 mW that the specification assumes at this clock.
+
+======  ========  ========  =========  =======  ========
+Corner  Total     Internal  Switching  Leakage  Memories
+======  ========  ========  =========  =======  ========
+SS      39.24 mW  19.97 mW  10.67 mW   0.58 mW  8.02 mW
+TT      45.98 mW  23.98 mW  13.90 mW   0.08 mW  8.02 mW
+FF      57.55 mW  31.27 mW  18.20 mW   0.05 mW  8.02 mW
+======  ========  ========  =========  =======  ========
+
+A column of 32 copies draws 1.47 W at TT and 1.84 W at FF, against 1.34 W
+and 1.67 W for the 1.125 GHz part. Sign-off's own count at TT is 68.80 mW,
+with the memories' typical Liberty power added. The figures are estimates
+for the reasons of section 7.
+
+14.4 Spare cells
+----------------
+
+The 2.0 base holds 42 spare groups of 19 cells in columns on both sides of
+each M7 band, none under a band. Every logic cell lies within 18.18 µm of a
+group centre. A group holds twelve LVT gates (two INVx1, INVx2, BUFx2,
+NAND2x1, NAND2x2, NOR2x1, NOR2x2, AOI21x1, OAI21x1, AO22x1, XOR2x1), four
+SLVT gates (INVx1, INVx2, NAND2x1, NAND2x2), one SDFHx1 scan flop and a tie
+high and a tie low cell. ``pelmo_cpe_spares.csv`` lists every cell with its
+group, master and place.
+
+Gate inputs are tied, NAND2 inputs high and the others low, so that a NAND2
+or NOR2 used as an inverter needs one input moved. Outputs are open. Each
+spare flop is clocked from the tree, sits on a scan chain with its enable
+from ``w_scan_en`` and has only D tied. A metal-only fix therefore rewires
+the gate inputs and outputs, or D and Q of a flop, and leaves the tree and
+the chains as signed off. Every spare instance and net name begins with
+``spare_``, and the gates and tie cells are marked dont_touch in the
+database.
+
+14.5 Two copies
+---------------
+
+The pair of two 2.0 copies (run Q7) ended with the open items of the 1.1
+pair: the port budgets counted from the pair's ``clk`` port (input hold
+-165.2 ps and output setup -83.1 ps at SS), the M4 width markers on the
+memories' landing pads, and the record. Flat timing of the pair from the
+2.0 block's netlist and parasitics meets every port, with +8.7 ps of setup
+and +58.8 ps of hold at SS and +28.3 ps of hold at FF (``make
+pair-1200-checks``). The tightest port path runs from ``w1_sof`` through
+copy 1's port buffer and four hold buffers into the address of its pattern
+memory. Timed from the models, the ring meets setup with +201.6 ps at SS
+and hold with +107.4 ps at FF in both modes. The pair's IR drop share is
+0.21% on VDD and 0.23% on VSS.
+

@@ -12,7 +12,8 @@ Pelmo-CPE specification
 Pelmo-CPE is the carrier phase estimator of one polarization of one
 subcarrier in a 400G digital-subcarrier coherent DSP. It is hardened as one
 ASAP7 macro that runs at 1.125 GHz (period 0.8888 ns) and is arrayed 32 times
-in abutted columns. Every cycle it takes one block of four 16-bit symbols from
+in abutted columns. A second grade of the same block runs at 1.2 GHz (section
+17). Every cycle it takes one block of four 16-bit symbols from
 the equalizer on its west edge and, exactly 92 cycles later, hands the four
 derotated symbols with their format tags to the demapper on its east edge.
 
@@ -601,3 +602,51 @@ register, and sets that bit when the sign bit is set and bits 6 to 1 are
 clear. The layout adds three combinational cells per component for it. No
 register is added, and no release 1.0 cell is moved, removed or resized, so
 the ports, pins, outline, clock tree and scan chains stay as in release 1.0.
+
+17 The 1.2 GHz grade
+====================
+
+A second DSP product runs its subcarriers about 6% faster and needs the
+block at 1.2 GHz (period 0.8333 ns). Release 2.0 is that grade. It has the
+function of release 1.1, the same 92 cycles of latency and four symbols a
+cycle, and the same ports, pins, pin order, outline and M7 bands, so either
+grade drops into the same column. Release 1.1 stays the 1.125 GHz part.
+
+The table below gives what changes with the grade. Every other target of
+the earlier releases holds for both.
+
+==============================  =====================  =====================
+Item                            1.125 GHz (1.1)        1.2 GHz (2.0)
+==============================  =====================  =====================
+Functional period               0.8888 ns              0.8333 ns
+Uncertainty, OCV                25 / 8 ps, 5%          25 / 8 ps, 5%
+Port budgets                    W 355, E 400, N and    the same picoseconds
+                                S 320 ps
+Memory power for IR drop        2.0 and 1.5 mW         2.14 and 1.6 mW
+Utilization after scan swap     51.5% to 53.0%         at most 56%
+Spare cells                     none                   about 1.5% of cells
+==============================  =====================  =====================
+
+Release 2.0 is a new base, synthesized and laid out at the new period from
+the release 1.1 RTL. No RTL change was needed for timing. Its memories,
+pins, bands and power grid are placed as in release 1.0.
+
+The outline is kept, so utilization is an outcome of the faster netlist
+and the spares. The floorplan check holds it to at most 56%, because a
+netlist that needs more area than that buys timing that placement should
+give, and it leaves less room for repair buffers.
+
+The 2.0 base carries spare cells for later fixes in metal only. At least 30
+groups stand in columns on both sides of each M7 band, so that every logic
+cell lies within 20 µm of a group, and none lies under a band. A group
+holds twelve LVT gates (two INVx1, INVx2, BUFx2, NAND2x1, NAND2x2, NOR2x1,
+NOR2x2, AOI21x1, OAI21x1, AO22x1 and XOR2x1), four SLVT gates (INVx1,
+INVx2, NAND2x1, NAND2x2) for timing fixes, one SDFHx1 scan flop and a tie
+high and a tie low cell. The kit has no MUX2, so AO22 serves. Gate inputs
+are tied, NAND2 inputs high and the others low, and outputs are open. The
+spare flop has only its D tied. Its clock pin is on ``clk`` before the tree
+is built and it is stitched into the nearest scan chain with its enable
+from ``w_scan_en``, so a later fix rewires only D and Q, and the tree and
+the chains stay as signed off. Every spare instance and net name begins
+with ``spare_``.
+

@@ -82,6 +82,25 @@ R3     0e0759b   release 1.1: make    +14.3       0          +5.4       n/a     
                  release on a clean
                  clone, ECO block
                  and 1.1 pair
+G1     16a0f26   2.0 synthesis at     +5 (est.)   0          n/a        n/a       n/a    8,310.0
+                 0.8333 ns
+G2     16a0f26   2.0 trial layout     +24.3       0          +7.9       6         0      n/a
+                 without spares,
+                 sign-off timing
+G3     1f32324   2.0 base with        +32.5       0          +10.1      8         0      8,413.5
+                 spares, sign-off
+G4     d4aecd3   2.0 base sign-off,   +32.5       0          +10.1      8         0      8,413.5
+                 recorded
+F2     f487b48   own checks on the    n/a         n/a        n/a        n/a       n/a    n/a
+                 2.0 layout
+Y1     1eb8895   1.1 pair's tool      -45.1       -1,536     -165.7     n/a       n/a    n/a
+                 rows again
+U6     cdd7b62   mutants and proofs   n/a         n/a        n/a        n/a       n/a    n/a
+                 on the 1.1 sources
+Q7     7d791b5   2.0 pair sign-off,   -83.1       -9,599     -165.2     n/a       0      n/a
+                 flat check
+H3     7d791b5   2.0 hand-off         n/a         n/a        n/a        n/a       n/a    n/a
+                 package and checks
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -172,3 +191,18 @@ clean clone of ``0e0759b`` in 113 minutes, with ``SIGNOFF PASS`` for the
 ECO block and figures equal to E1, ``SIGNOFF OPEN`` for the 1.1 pair with
 only its listed items open, every own check passing, and the package of the
 ECO block built and checked.
+
+
+G1 to G4 are the 1.2 GHz grade of release 2.0 (run record "Runs G1 to G4,
+F2, Q7, H3, Y1 and U6: the 1.2 GHz grade"). G1 synthesized the 1.1 RTL at
+0.8333 ns, G2 laid it out without spares and passed sign-off's timing
+checks, and G3 laid out the 2.0 base with 42 spare groups, which passed
+every sign-off check but the record. G4 is the same base signed off with
+``--record``: ``SIGNOFF PASS``. F2 ran every own check on the 2.0 layout and
+passed. Y1 repeated the 1.1 pair's open rows with the installed sign-off
+command and found each figure of Q6 again. U6 repeated the mutant check and
+the three proofs on the 1.1 sources, which the 2.0 base shares. Q7 is the
+2.0 pair: its only failing items are the open items of Q6, now listed for
+it, and its flat check passes. H3 built the 2.0 package and passed every
+check of ``make g2-handoff-checks``.
+
