@@ -425,3 +425,9 @@ The registered valid outputs of DR-14 to DR-18 came after RTL freeze too.
 They add two flops (the ring node's resynchronisation flag and STATUS bit
 2), remove both paths from an input port to an output port, and keep the
 outline, every interface budget and the latency.
+
+Release 2.0 keeps the outline, the memories' places, every pin and the power
+grid of release 1.1, and no RTL change was needed for the shorter period.
+Synthesis at 0.8333 ns added 2.8% of cells, and utilization after the scan
+swap is 53.07%, with 53.57% once the spares are counted (run F2), within
+the 56% of DR-26.

@@ -621,6 +621,6 @@ and +58.8 ps of hold at SS and +28.3 ps of hold at FF (``make
 pair-1200-checks``). The tightest port path runs from ``w1_sof`` through
 copy 1's port buffer and four hold buffers into the address of its pattern
 memory. Timed from the models, the ring meets setup with +201.6 ps at SS
-and hold with +107.4 ps at FF in both modes. The pair's IR drop share is
-0.21% on VDD and 0.23% on VSS.
+and hold with +77.4 ps at FF (the scan path) in both modes. The pair's IR
+drop share is 0.21% on VDD and 0.23% on VSS.
 

@@ -20,8 +20,9 @@ runs every stage on ``build/pelmo_cpe_1200``.
 ===========
 
 Every path loses 55.5 ps at the shorter period. The list below was made
-before any 2.0 run, from the endpoint table of the 1.1 block's sign-off (E1,
-functional mode at SS) and from the flat reports of the 1.1 pair (Q6), by
+beside the first synthesis and ahead of any layout, from the endpoint table
+of the 1.1 block's sign-off (E1, functional mode at SS) and from the flat
+reports of the 1.1 pair (Q6), by
 ``scripts/path_classes.py``. It has every setup class under 60 ps at
 0.8888 ns, 731 endpoints in 99 classes, all of them in the file
 ``runs/path-list-1200.txt``. The table below groups them by unit and gives
@@ -223,7 +224,7 @@ Path                            1.1 pair (Q6)         2.0 pair (Q7)
 Ports, setup at SS (flat)       +56.8 ps              +8.7 ps
 Ports, hold at SS (flat)        +54.5 ps              +58.8 ps
 Ring, setup at SS (models)      +211.1 ps             +201.6 ps
-Ring, hold at FF (models)       +78.8 ps              +107.4 ps
+Ring, hold at FF (models)       +78.8 ps              +77.4 ps
 ==============================  ====================  ====================
 
 The tightest port is the one that the path list named, ``w1_sof`` into copy

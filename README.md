@@ -96,7 +96,7 @@ after the 1.1 one.
 | Views against the routed block | within 3% | within 0.56% (F1) | within 0.88% (F2) |
 | Pin mates | within one track | 93 pairs, offset 0 (F1) | 93 pairs, offset 0 (F2) |
 | Package SDC against sign-off | port slacks within 1 ps | within 0.59 ps (H2) | within 0.37 ps (H3) |
-| Pair: ring between copies | setup and hold met | +211.1 ps setup, +78.8 ps hold (Q6) | +201.6 ps setup at SS, +107.4 ps hold at FF from the models; met flat too (Q7) |
+| Pair: ring between copies | setup and hold met | +211.1 ps setup, +78.8 ps hold (Q6) | +201.6 ps setup at SS, +77.4 ps hold at FF from the models (scan path); met flat too (Q7) |
 | Pair: port budgets | met | met flat (+56.8 ps setup, +54.5 ps hold at SS); from the models open (`tool:`) (Q6) | met flat (+8.7 ps setup, +58.8 ps hold at SS); from the models open (`tool:`) (Q7) |
 | Pair: IR drop share | at most 0.5% per rail | 0.20% and 0.21% (Q6) | 0.21% and 0.23% (Q7) |
 
