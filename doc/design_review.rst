@@ -399,7 +399,8 @@ Runs are named as in the run table.
        pass the 20-minute aim.
      - CI places one base, the 2.0 base, and runs the function checks of
        each distinct RTL. ``make signoff`` still builds every release.
-     - CI time on a clean clone, in the 2.0 release record
+     - CI time on a clean clone, in the 2.0 release record: 750 s on
+       ``3b12cb5``, beside release run R4
 
 2 Changes after the review
 ==========================

@@ -101,6 +101,10 @@ Q7     7d791b5   2.0 pair sign-off,   -83.1       -9,599     -165.2     n/a     
                  flat check
 H3     7d791b5   2.0 hand-off         n/a         n/a        n/a        n/a       n/a    n/a
                  package and checks
+R4     3b12cb5   release 2.0: make    +32.5       0          +10.1      8         0      8,413.5
+                 release on a clean
+                 clone, every block
+                 and pair
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -205,4 +209,10 @@ the three proofs on the 1.1 sources, which the 2.0 base shares. Q7 is the
 2.0 pair: its only failing items are the open items of Q6, now listed for
 it, and its flat check passes. H3 built the 2.0 package and passed every
 check of ``make g2-handoff-checks``.
+
+R4 is release 2.0 (run record "Run R4: release 2.0"): ``make release`` on a
+clean clone of ``3b12cb5`` in 190 minutes, with ``SIGNOFF PASS`` for the
+1.0, 1.1 and 2.0 blocks and figures equal to S6, E1 and G4, ``SIGNOFF
+OPEN`` for both pairs with only their listed items open, every own check
+passing, and both packages built and checked.
 

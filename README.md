@@ -34,19 +34,25 @@ kept in the repository.
 |---|---|---|---|
 | 1.0 | `1ab0c6c` | R1 (`runs/release-1.0.rst`) | first release: block signed off, pair open on faults of the sign-off command |
 | 1.1 | `0e0759b` | R3 (`runs/release-1.1.rst`) | east components limited to -127 to 127 by a functional ECO; stand-alone hand-off SDC; sign-off's parasitics in the package; the views netlist without fill and taps |
-| 2.0 | named in `runs/release-2.0.rst` | R4 (`runs/release-2.0.rst`) | the 1.2 GHz grade: a new base of the 1.1 function at 0.8333 ns with spare cells; same pins, outline and latency |
+| 2.0 | `3b12cb5` | R4 (`runs/release-2.0.rst`) | the 1.2 GHz grade: a new base of the 1.1 function at 0.8333 ns with spare cells; same pins, outline and latency |
 
 Release 1.1's run R3, `make release RELEASE_RUN=R3` on a clean clone of
 `0e0759b` with an empty HOME, ran CI, the sign-off of the ECO block and the
 1.1 pair, every own check, and the package of the ECO block with its checks
-in one piece in 113 minutes, and passed. Release 2.0's run is R4, the same
-command with both grades, on a clean clone of the release commit; its
-record `runs/release-2.0.rst` names that commit and gives the outcome.
+in one piece in 113 minutes, and passed. Release 2.0's run R4, `make
+release RELEASE_RUN=R4` on a clean clone of `3b12cb5` with an empty HOME,
+rebuilt every release, signed off the 1.0, 1.1 and 2.0 blocks (`SIGNOFF
+PASS`) and both pairs (`SIGNOFF OPEN` on their listed items), ran every own
+check and built and checked both packages in one piece in 190
+minutes, and passed. CI (`.ci/run`) passed on a second clean clone of the
+same commit in 750 s. The commits after `3b12cb5` change only documents:
+a corrected ring hold figure and the run's record.
 
 ## Status
 
-**The design is not signed off at every level.** Both blocks are signed
-off. Release 2.0's `pelmo_cpe_1200` gave `SIGNOFF PASS` in run G4 (`signoff
+**The design is not signed off at every level.** The blocks of releases
+1.1 and 2.0 are signed off, and release run R4 signed off the release 1.0
+block again. Release 2.0's `pelmo_cpe_1200` gave `SIGNOFF PASS` in run G4 (`signoff
 run signoff/pelmo_cpe_1200.toml --record`), including the planted fault
 that removes the east clamp, and every own check passes on its layout (run
 F2). Release 1.1's `pelmo_cpe_eco` gave `SIGNOFF PASS` in run E1, with
@@ -59,7 +65,8 @@ their records stay open.
 
 The 2.0 figures below come from G4 on the tree of commit `d4aecd3`, the own
 checks from F2 (`f487b48`) and the pair from Q7, all listed in
-`runs/runs.rst` with the run record `runs/grade-1200.rst`. The 1.1 figures
+`runs/runs.rst` with the run record `runs/grade-1200.rst`, and release run
+R4 reproduced every one of them on `3b12cb5`. The 1.1 figures
 come from E1 (`b03ccf1`), F1, Q6 and H2 (`runs/eco-east-clamp.rst`), which
 release run R3 reproduced on `0e0759b`. Release 1.0's figures are those of
 S6, Q5, W1 and H1 (`runs/release-1.0.rst`).
