@@ -650,3 +650,75 @@ from ``w_scan_en``, so a later fix rewires only D and Q, and the tree and
 the chains stay as signed off. Every spare instance and net name begins
 with ``spare_``.
 
+
+18 Release 2.1: east-limit status
+=================================
+
+The demapper's gain control needs to know when the east limit of section
+9.2 acts, because a component that the output rotator gives as -128 means
+that the equalizer drives the estimator into saturation. Release 2.1 reports
+it in STATUS bit 3 and identifies itself with ID 0xCE02. Release 2.1 is the
+1.2 GHz part of section 17 with this change alone: latency, throughput,
+ports, pins, outline and every other register are those of release 2.0.
+Releases 1.0, 1.1 and 2.0 keep ID 0xCE01, and their STATUS bit 3 reads 0.
+
+18.1 STATUS bit 3, east limit
+-----------------------------
+
+A *limited block* is a valid block that leaves the egress with at least one
+of its eight components changed by the limit from -128 to -127. The bit
+follows the rules below.
+
+===================================  ==========================================
+Event                                Bit 3
+===================================  ==========================================
+Limited block leaves on ``e_data``   set
+Bubble                               unchanged
+Valid block with no component at     unchanged
+-128 from the output rotator
+Valid block whose components are     unchanged (the limit did not act)
+at -127 or above
+Write of 1 to STATUS bit 3           cleared from the next cycle
+Write of 0 to STATUS bit 3           unchanged
+Set and clear take effect together   set (as for bits 0 to 2)
+Reset                                cleared
+===================================  ==========================================
+
+Timing. Call c the cycle in which a limited block is presented on
+``e_data`` with ``e_valid`` high. The status register is loaded at the same
+clock edge as the egress register, so bit 3 is in effect from cycle c: a
+register read whose data word is presented in cycle c or later returns bit
+3 set, and one whose data word is presented in cycle c - 1 returns the
+earlier value. The set path is one cycle long, from the output rotator's
+result register to the status register.
+
+A write whose data word is presented in cycle w clears the bit from cycle
+w + 1. If a limited block is presented on ``e_data`` in cycle w + 1, the set
+and the clear take effect at the same edge and the bit stays set.
+
+Reset. The register file takes ``rst_n`` from the pin (section 12), so bit
+3 is cleared at the end of R0. A limited block that is presented on
+``e_data`` in R0 has set the bit at the start of R0, and the reset clears
+it, so after reset bit 3 reads 0. In the first cycle after ``rst_n`` rises
+the egress still holds bubbles (its own reset is ``rst_q``), so no block
+sets the bit there.
+
+18.2 ID
+-------
+
+ID reads 0xCE02 in release 2.1, so that software knows that STATUS bit 3
+exists. Only bits 1 and 0 differ from 0xCE01.
+
+18.3 Build
+----------
+
+Release 2.1 is made in metal only on the routed 2.0 database, from the
+spare cells of section 17. No cell is added, removed, moved or resized, and
+only M1 to M4 and the vias V1 to V3 may change; V4 and every layer above it
+stay as in release 2.0. The detect taps the egress's own limit term (sign
+set, bits 6 to 1 clear) and ANDs it with bit 0 clear, which is the exact
+test for -128; the term alone is also true for -127. The status flop is a
+spare flop, so the clock tree and the scan chains stay as signed off. The
+RTL of release 2.1 is a patch on the release 1.1 copy, applied in a folder
+of its own, so that 1.0, 1.1 and 2.0 stay buildable from the same commit.
+The 1.125 GHz part (release 1.1) has no spares and does not get the bit.
