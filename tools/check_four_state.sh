@@ -5,7 +5,9 @@
 # Usage: tools/check_four_state.sh [RTL_DIR] [WORK_DIR]
 #
 # RTL_DIR stands in for rtl/, so that a scratch copy can be run. The cases
-# come from FOUR_STATE_CASES, in FOUR_STATE_CASE_DIR.
+# come from FOUR_STATE_CASES, in FOUR_STATE_CASE_DIR, and the bench and
+# memory models from FOUR_STATE_TB_DIR. A patched copy must name its own
+# bench folder, because the bench's reset table holds the release's ID.
 
 set -uo pipefail
 
@@ -16,12 +18,13 @@ RTL_DIR="${1:-rtl}"
 WORK="$(realpath -m "${2:-build/vercheck/four_state}")"
 CASES="${FOUR_STATE_CASES:-reset workload ring}"
 CASE_DIR="${FOUR_STATE_CASE_DIR:-tests/cases}"
+TB_DIR="${FOUR_STATE_TB_DIR:-tb}"
 SEED="${FOUR_STATE_SEED:-1}"
 SIM_TIMEOUT="${FOUR_STATE_TIMEOUT:-900}"
 DESIGN_JSON=designs/pelmo_cpe.json
-BENCH=tb/four_state_tb.sv
+BENCH="$TB_DIR/four_state_tb.sv"
 CELL_MODEL="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-MACRO_MODELS=(tb/models/fakeram7_256x32.sv tb/models/fakeregfile_64x64.sv)
+MACRO_MODELS=("$TB_DIR/models/fakeram7_256x32.sv" "$TB_DIR/models/fakeregfile_64x64.sv")
 
 fail() {
   echo "FOUR STATE FAILED: $*"
@@ -36,6 +39,8 @@ command -v python3 >/dev/null || fail "python3 is not on PATH"
 for file in "$DESIGN_JSON" "$BENCH" "$CELL_MODEL" "${MACRO_MODELS[@]}"; do
   [[ -s "$file" ]] || fail "missing or empty file $file"
 done
+BENCH="$(realpath "$BENCH")"
+mapfile -t MACRO_MODELS < <(realpath "${MACRO_MODELS[@]}")
 
 # RTL in the order of the design description, from RTL_DIR
 mapfile -t RTL_FILES < <(python3 -c '
@@ -52,14 +57,15 @@ mapfile -t RTL_FILES < <(realpath "${RTL_FILES[@]}")
 rm -rf "$WORK"
 mkdir -p "$WORK"
 echo "rtl      $RTL_DIR (${#RTL_FILES[@]} files)"
+echo "bench    $BENCH"
 echo "work     $WORK"
 
 # The clock gate cell comes from the kit's model file, read as a library
 {
   printf '%s\n' "${RTL_FILES[@]}"
-  printf '%s\n' "${MACRO_MODELS[@]/#/$ROOT/}"
+  printf '%s\n' "${MACRO_MODELS[@]}"
   printf -- '-v %s\n' "$CELL_MODEL"
-  printf '%s\n' "$ROOT/$BENCH"
+  printf '%s\n' "$BENCH"
 } > "$WORK/files.f"
 
 # ----------------------------------------------------------------------------
