@@ -46,15 +46,21 @@ include tools/checks.mk
 include tools/handoff.mk
 include scripts/mutant_proofs.mk
 include eco/source.mk
+include eco21/source.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/eco21_stage.mk
+include tools/eco21.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off checks
 # ----------------------------------------------------------------------------
+TEST_JOBS ?= 4
+
 .PHONY: test
 test:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/test
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage \
+	  -j $(TEST_JOBS) --out build/signoff/test
 
 # Constraints and taps before routing, on every level. A level is judged on
 # its placed DEF where CI places it, else on its synthesized netlist.
@@ -78,15 +84,15 @@ $(foreach level,$(EARLY_LEVELS),early-$(level)): early-%: FORCE
 # ----------------------------------------------------------------------------
 # CI places one base, the 2.0 base, with its spare cells, and checks its
 # equivalence, constraints, floorplan, chains and spares. The function checks
-# run once for each RTL: release 1.0's, and the patched one that releases 1.1
-# and 2.0 share.
+# run once for each RTL: release 1.0's, the patched one that releases 1.1
+# and 2.0 share, and release 2.1's. Their three runs of four cores each fit
+# the machine side by side.
 PLACED_DEF     ?= $(LAYOUT_DIR)/4_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/4_place.v
 
 .PHONY: ci
 ci:
-	test -f tools/grade.mk || { echo "tools/grade.mk is missing: nothing to place"; exit 1; }
-	$(MAKE) --no-print-directory -j 2 test test-1200
+	$(MAKE) --no-print-directory -j 3 test test-1200 test-1200-eco TEST_JOBS=4 ECO_TEST_JOBS=4
 	$(MAKE) --no-print-directory g2-place
 	$(MAKE) --no-print-directory g2-equiv-placed
 	$(MAKE) --no-print-directory g2-early pair-1200-early
@@ -95,12 +101,13 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Rebuilds release 1.0 to GDS, the ECO block of release 1.1 on it, the 1.1
-# pair over that block, and the 2.0 base and its pair. It runs the sign-off
-# command on every block and pair and then the project's own checks on the
-# 1.1 and 2.0 layouts and pairs. Every check runs, and the target fails if any
-# did. The blocks' runs record their figures in runs/signoff.csv; the pairs'
-# compare, as their records stay open until they are signed off.
+# Rebuilds release 1.0 to GDS and its pair, the ECO block of release 1.1 on
+# it and the 1.1 pair, the 2.0 base and its pair, and the 2.1 ECO block on
+# the 2.0 base and its pair. It runs the sign-off command on every block and
+# pair and then the project's own checks on the 1.1, 2.0 and 2.1 layouts and
+# on every pair. Every check runs, and the target fails if any did. The
+# blocks' runs record their figures in runs/signoff.csv; the pairs' compare,
+# as their records stay open until they are signed off.
 SIGNOFF_RECORD    ?= --record
 SIGNOFF_JOBS      ?= 8
 PAIR_SIGNOFF_JOBS ?= 6
@@ -110,49 +117,97 @@ define signoff_run
 $(SIGNOFF) run signoff/$(1).toml $(2) > build/signoff/$(1).log 2>&1
 endef
 
+# $(call own_checks,TARGET): runs it and notes a failure
+define own_checks
+$(MAKE) --no-print-directory $(1) || { echo "FAILED: $(1)"; status=1; }
+endef
+
+# Flat timing and pads of the release 1.0 pair
+.PHONY: pair-checks
+pair-checks:
+	status=0; \
+	$(MAKE) --no-print-directory pair-timing || { echo "FAILED: pair-timing on the 1.0 pair"; status=1; }; \
+	$(MAKE) --no-print-directory pair-pads   || { echo "FAILED: pair-pads on the 1.0 pair"; status=1; }; \
+	exit $$status
+
 # A block's whole run needs about half the machine's memory, so the blocks
 # run one at a time, each beside a pair's run or the own checks. A pair's
-# run reads its block's report and starts after it.
-.PHONY: signoff
+# run reads its block's report and starts after it. The 1.125 GHz releases
+# (1.0 and 1.1) and the 1.2 GHz releases (2.0 and 2.1) are two groups; the
+# 2.0 block is signed off before the 2.1 block, whose frozen items compare
+# with the 2.0 layout.
+.PHONY: signoff signoff-1000 signoff-1200
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1000 || status=1; \
+	$(MAKE) --no-print-directory signoff-1200 || status=1; \
+	exit $$status
+
+signoff-1000:
 	$(MAKE) --no-print-directory backend
+	$(MAKE) --no-print-directory synth-pair pair-layout
 	$(MAKE) --no-print-directory eco-synth eco-backend
 	$(MAKE) --no-print-directory pair-eco-layout
-	$(MAKE) --no-print-directory g2-backend
-	$(MAKE) --no-print-directory pair-1200-layout
 	mkdir -p build/signoff
 	status=0; \
-	$(call signoff_run,pelmo_cpe_eco,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) || status=1; \
-	cat build/signoff/pelmo_cpe_eco.log; \
-	$(call signoff_run,pelmo_pair_eco,-j $(PAIR_SIGNOFF_JOBS)) & pair=$$!; \
-	$(call signoff_run,pelmo_cpe_1200,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) || status=1; \
-	cat build/signoff/pelmo_cpe_1200.log; \
-	$(MAKE) --no-print-directory eco-checks || { echo "FAILED: eco-checks"; status=1; }; \
-	wait $$pair || status=1; \
-	cat build/signoff/pelmo_pair_eco.log; \
-	$(call signoff_run,pelmo_pair_1200,-j $(PAIR_SIGNOFF_JOBS)) & pair=$$!; \
 	$(call signoff_run,pelmo_cpe,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) || status=1; \
 	cat build/signoff/pelmo_cpe.log; \
-	$(MAKE) --no-print-directory g2-checks || { echo "FAILED: g2-checks"; status=1; }; \
-	$(MAKE) --no-print-directory pair-eco-checks || { echo "FAILED: pair-eco-checks"; status=1; }; \
+	$(call signoff_run,pelmo_pair,-j $(PAIR_SIGNOFF_JOBS)) & pair=$$!; \
+	$(call signoff_run,pelmo_cpe_eco,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) || status=1; \
+	cat build/signoff/pelmo_cpe_eco.log; \
+	wait $$pair || status=1; \
+	cat build/signoff/pelmo_pair.log; \
+	$(call signoff_run,pelmo_pair_eco,-j $(PAIR_SIGNOFF_JOBS)) & pair=$$!; \
+	$(call own_checks,pair-checks); \
+	$(call own_checks,eco-checks); \
+	wait $$pair || status=1; \
+	cat build/signoff/pelmo_pair_eco.log; \
+	$(call own_checks,pair-eco-checks); \
+	exit $$status
+
+signoff-1200:
+	$(MAKE) --no-print-directory g2-backend
+	$(MAKE) --no-print-directory pair-1200-layout
+	$(MAKE) --no-print-directory g21-synth g21-backend
+	$(MAKE) --no-print-directory pair-1200-eco-layout
+	mkdir -p build/signoff
+	status=0; \
+	$(call signoff_run,pelmo_cpe_1200,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) || status=1; \
+	cat build/signoff/pelmo_cpe_1200.log; \
+	$(call signoff_run,pelmo_pair_1200,-j $(PAIR_SIGNOFF_JOBS)) & pair=$$!; \
+	$(call signoff_run,pelmo_cpe_1200_eco,-j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) || status=1; \
+	cat build/signoff/pelmo_cpe_1200_eco.log; \
 	wait $$pair || status=1; \
 	cat build/signoff/pelmo_pair_1200.log; \
-	$(MAKE) --no-print-directory pair-1200-checks || { echo "FAILED: pair-1200-checks"; status=1; }; \
+	$(call signoff_run,pelmo_pair_1200_eco,-j $(PAIR_SIGNOFF_JOBS)) & pair=$$!; \
+	$(call own_checks,g2-checks); \
+	$(call own_checks,pair-1200-checks); \
+	$(call own_checks,g21-checks); \
+	wait $$pair || status=1; \
+	cat build/signoff/pelmo_pair_1200_eco.log; \
+	$(call own_checks,pair-1200-eco-checks); \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
-# CI, the sign-off of every release's levels, the hand-off packages of the
-# 1.1 ECO block and the 2.0 base and their checks, in one piece from a clean
-# checkout. Every step runs, and the target fails if any did.
-RELEASE_RUN ?= unnamed
+# The release of the 1.2 GHz part: CI, then the 2.0 base and the 2.1 ECO
+# rebuilt, both signed off with their pairs and own checks, and the hand-off
+# packages of 2.0 and 2.1 with their checks, in one piece from a clean
+# checkout. Each package is built once and its checks read it as built.
+# Every step runs, and the target fails if any did. Releases 1.0 and 1.1
+# stand on their own release runs and are signed off again by make signoff;
+# RELEASE_SIGNOFF=signoff and RELEASE_PACKAGES="eco g2 g21" take them in.
+RELEASE_RUN      ?= unnamed
+RELEASE_SIGNOFF  ?= signoff-1200
+RELEASE_PACKAGES ?= g2 g21
+RELEASE_STEPS    := ci $(RELEASE_SIGNOFF) $(foreach package,$(RELEASE_PACKAGES),\
+                      "$(package)-handoff RUN_NAME=$(RELEASE_RUN)" "$(package)-handoff-checks RUN_NAME=$(RELEASE_RUN)")
 
 .PHONY: release
 release:
 	status=0; \
-	for step in ci signoff "eco-handoff RUN_NAME=$(RELEASE_RUN)" "eco-handoff-checks RUN_NAME=$(RELEASE_RUN)" \
-	    "g2-handoff RUN_NAME=$(RELEASE_RUN)" "g2-handoff-checks RUN_NAME=$(RELEASE_RUN)"; do \
+	for step in $(RELEASE_STEPS); do \
 	  echo "=== make $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: make $$step"; status=1; }; \
 	done; \

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import csv
 import hashlib
 import os
 import re
@@ -67,17 +68,37 @@ def gds_cells(path, design, pattern):
     return sorted(memories.items()), physical
 
 
+# Masks in the order of the stack, base layers first
+def mask_order(name):
+    match = re.fullmatch(r"([MV])(\d+)", name)
+    return 2 * int(match[2]) + (match[1] == "V") if match else -1
+
+
+# A spare list with a used column is that of a release that wires spares
+def csv_columns(path):
+    with open(path) as stream:
+        header = next((line for line in stream if line.strip() and not line.startswith("#")), "")
+    return [column.strip() for column in header.split(",")]
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
 parser.add_argument("--design", required=True)
 parser.add_argument("--run-name", required=True)
-parser.add_argument("--grade", required=True, help="speed grade and release, as printed")
+parser.add_argument("--release", required=True)
+parser.add_argument("--grade", required=True, help="speed grade, as printed")
+parser.add_argument("--base-release", help="release that a metal-only change was made on")
+parser.add_argument("--changed-masks", help="mask list of the mask check, with columns mask and changed")
 parser.add_argument("--memories", required=True, help="regular expression of the memory cell names")
 parser.add_argument("--file", nargs=4, action="append", required=True,
                     metavar=("KIND", "SCOPE", "SOURCE", "NAME"))
 parser.add_argument("--file-list", action="append", default=[],
                     help="file of further views, one 'KIND SCOPE SOURCE NAME' a line")
 arguments = parser.parse_args()
+
+# A failed run leaves no package behind
+if os.path.exists(arguments.out):
+    shutil.rmtree(arguments.out)
 
 # Views whose number is known only once they are written, such as the SDC
 # files of each mode or of each mode and corner
@@ -93,13 +114,28 @@ for listing in arguments.file_list:
             fail(f"{listing}:{number}: expected KIND SCOPE SOURCE NAME")
         arguments.file.append(entry)
 
+# A metal-only release lists the masks that differ from its base, so the
+# chip team orders only those. The list itself goes into the package.
+changed_masks = []
+if arguments.base_release:
+    if not arguments.changed_masks:
+        fail("--base-release needs --changed-masks")
+    if not os.path.isfile(arguments.changed_masks):
+        fail(f"{arguments.changed_masks} is missing")
+    with open(arguments.changed_masks) as stream:
+        table = list(csv.DictReader(line for line in stream if line.strip() and not line.startswith("#")))
+    if not table or not {"mask", "changed"} <= set(table[0]):
+        fail(f"{arguments.changed_masks}: expected a table with columns mask and changed")
+    changed_masks = sorted({row["mask"] for row in table if row["changed"] == "yes"}, key=mask_order)
+    if not changed_masks:
+        fail(f"{arguments.changed_masks} lists no mask, so nothing differs from release {arguments.base_release}")
+    arguments.file.append(["masks", "-", arguments.changed_masks, f"{arguments.design}_masks.csv"])
+elif arguments.changed_masks:
+    fail("--changed-masks needs --base-release")
+
 # ----------------------------------------------------------------------------
 # Views present
 # ----------------------------------------------------------------------------
-# A failed run leaves no package behind
-if os.path.exists(arguments.out):
-    shutil.rmtree(arguments.out)
-
 missing = [source for _, _, source, _ in arguments.file
            if not os.path.isfile(source) or os.path.getsize(source) == 0]
 for source in missing:
@@ -139,7 +175,11 @@ header = ("file", "kind", "corner/mode", "bytes", "sha256")
 widths = [max(len(row[column]) for row in rows + [header]) for column in range(4)]
 with open(os.path.join(arguments.out, "MANIFEST"), "w") as stream:
     stream.write(f"design    {arguments.design}\n")
+    stream.write(f"release   {arguments.release}\n")
     stream.write(f"grade     {arguments.grade}\n")
+    if changed_masks:
+        stream.write(f"base      release {arguments.base_release}\n")
+        stream.write(f"masks     {' '.join(changed_masks)} changed, every other mask as in release {arguments.base_release}\n")
     stream.write(f"commit    {commit}\n")
     stream.write(f"dirty     {f'yes, {len(changes)} changed or untracked files' if changes else 'no'}\n")
     stream.write(f"run       {arguments.run_name}\n\n")
@@ -164,9 +204,9 @@ def sdc_scope():
 revision = f"commit {commit[:12]}{' with local changes' if changes else ''}"
 placed = ", ".join(f"{count} of {name}" for name, count in memories)
 paragraphs = [
-    f"The package holds the routed block {arguments.design} of the {arguments.grade} grade, "
-    f"built from {revision} in run {arguments.run_name}. MANIFEST lists every file with "
-    "its size and SHA-256.",
+    f"The package holds release {arguments.release} of the routed block {arguments.design}, "
+    f"the {arguments.grade} grade, built from {revision} in run {arguments.run_name}. MANIFEST "
+    "lists every file with its size and SHA-256.",
     f"The GDS ({named('gds')}) contains the routed block with its {physical['filler']:,} filler "
     f"and {physical['tap']:,} tap cells. The memories ({placed}) are references to cells "
     f"without content, which must be replaced by the memory vendor's layout at the chip merge.",
@@ -181,7 +221,20 @@ paragraphs = [
     "them from the clock pin of one register near that mean (-reference_pin). The "
     "header of each file names the pin and gives its arrival at each corner.",
 ]
-if named("spares"):
+if changed_masks:
+    paragraphs.insert(1,
+        f"Release {arguments.release} is a change of release {arguments.base_release} in metal only. "
+        f"The masks {', '.join(changed_masks)} differ from release {arguments.base_release}, and "
+        f"every other mask is that of release {arguments.base_release} ({named('masks')}).")
+spares = [source for kind, _, source, _ in arguments.file if kind == "spares"]
+if spares and "used" in csv_columns(spares[0]):
+    paragraphs.append(
+        f"The spare cell list ({named('spares')}) gives every spare gate and flop with its "
+        f"group, master and place, and its used column marks those that release "
+        f"{arguments.release} wires into the logic. Every other spare gate has its inputs tied "
+        "and its output open, and every other spare flop is clocked, on a scan chain and has "
+        "its D tied, so a later metal-only change rewires only D and Q.")
+elif spares:
     paragraphs.append(
         f"The spare cell list ({named('spares')}) gives every spare gate and flop with its "
         "group, master and place. Gate inputs are tied and outputs open; each spare flop "
@@ -193,7 +246,7 @@ with open(os.path.join(arguments.out, "README"), "w") as stream:
     for paragraph in paragraphs:
         stream.write("\n" + textwrap.fill(paragraph, 78, break_on_hyphens=False) + "\n")
 
-print(f"{arguments.out}: {len(rows)} views, commit {commit[:12]}{' (dirty)' if changes else ''}, run {arguments.run_name}")
+print(f"{arguments.out}: release {arguments.release}, {len(rows)} views, commit {commit[:12]}{' (dirty)' if changes else ''}, run {arguments.run_name}")
 for name, count in memories:
     print(f"{name}: {count} references, empty")
 print(f"filler cells: {physical['filler']}, tap cells: {physical['tap']}")

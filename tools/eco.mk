@@ -116,6 +116,7 @@ pair-eco-checks:
 ECO_HANDOFF_DIR ?= build/handoff/$(ECO_DESIGN)
 ECO_HANDOFF_MAKE = $(ECO_MAKE) \
   HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+  HANDOFF_RELEASE=1.1 \
   HANDOFF_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
   HANDOFF_SIGNOFF_CHECK_OUT=build/signoff/$(ECO_DESIGN)_package \
   PAIR_SIGNOFF_OUT=build/signoff/pelmo_pair_eco \
@@ -126,7 +127,7 @@ ECO_HANDOFF_MAKE = $(ECO_MAKE) \
 eco-handoff: eco-backend
 	$(ECO_HANDOFF_MAKE) handoff
 
-eco-handoff-checks: eco-handoff
+eco-handoff-checks:
 	status=0; \
 	$(ECO_HANDOFF_MAKE) handoff-checks || status=1; \
 	$(ECO_HANDOFF_MAKE) handoff-signoff || { echo "FAILED: handoff-signoff"; status=1; }; \

@@ -149,6 +149,7 @@ pair-1200-checks:
 G2_HANDOFF_DIR ?= build/handoff/$(G2_DESIGN)
 G2_HANDOFF_MAKE = $(G2_MAKE) \
   HANDOFF_DIR=$(G2_HANDOFF_DIR) \
+  HANDOFF_RELEASE=2.0 \
   HANDOFF_GRADE='1.2 GHz' \
   HANDOFF_EXTRA_FILES='spares - $(G2_DIR)/spares.csv pelmo_cpe_spares.csv' \
   HANDOFF_SIGNOFF_OUT=$(G2_SIGNOFF_OUT) \
@@ -163,7 +164,7 @@ G2_HANDOFF_MAKE = $(G2_MAKE) \
 g2-handoff: g2-backend g2-spares
 	$(G2_HANDOFF_MAKE) handoff
 
-g2-handoff-checks: g2-handoff
+g2-handoff-checks:
 	status=0; \
 	$(G2_HANDOFF_MAKE) handoff-checks || status=1; \
 	$(G2_HANDOFF_MAKE) handoff-signoff || { echo "FAILED: handoff-signoff on 2.0"; status=1; }; \

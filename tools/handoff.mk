@@ -90,14 +90,38 @@ HANDOFF_FILES := \
 # Views that a grade adds, four words each as above
 HANDOFF_EXTRA_FILES ?=
 HANDOFF_GRADE       ?= 1.125 GHz
+HANDOFF_RELEASE     ?= 1.0
+
+# A metal-only release names its base release and gives the mask check's
+# table of the masks that differ from it
+HANDOFF_BASE_RELEASE ?=
+HANDOFF_MASKS        ?=
 
 HANDOFF_ARGUMENTS := $(shell printf -- '--file %s %s %s %s ' $(HANDOFF_FILES) $(HANDOFF_EXTRA_FILES))
+HANDOFF_SOURCES   := $(shell printf -- '%.0s%.0s%s%.0s ' $(HANDOFF_FILES) $(HANDOFF_EXTRA_FILES)) $(HANDOFF_MASKS)
+HANDOFF_MANIFEST  := $(HANDOFF_DIR)/MANIFEST
+HANDOFF_STAMP     := $(HANDOFF_DIR).sha256
+
+# The package is rewritten only when a view, the script, the naming or the
+# source revision that the manifest gives has changed. The checks depend on
+# the manifest, not on the phony target, so that they read the package as it
+# was built; give them the RUN_NAME it was built with.
+HANDOFF_NAMING = design=$(DESIGN) release=$(HANDOFF_RELEASE) base=$(HANDOFF_BASE_RELEASE) \
+  grade=$(HANDOFF_GRADE) run=$(RUN_NAME) memories=$(HANDOFF_MEMORIES) names=$(HANDOFF_ARGUMENTS) \
+  commit=$(shell git rev-parse HEAD 2>&1) changes=$(shell git status --porcelain 2>&1 | sha256sum)
+
+$(HANDOFF_STAMP): $(VIEWS) $(HANDOFF_NETLISTS) $(LAYOUT_DIR)/final.spef $(HANDOFF_SDC_LIST) $(HANDOFF_MASKS) FORCE
+	$(call content_stamp,$(HANDOFF_SOURCES) $$(awk '{ print $$3 }' $(HANDOFF_SDC_LIST)) scripts/handoff_manifest.py,$(HANDOFF_NAMING))
+
+$(HANDOFF_MANIFEST): $(HANDOFF_STAMP)
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) \
+	  --design $(DESIGN) --release '$(HANDOFF_RELEASE)' --grade '$(HANDOFF_GRADE)' --run-name '$(RUN_NAME)' \
+	  --memories '$(HANDOFF_MEMORIES)' \
+	  $(if $(HANDOFF_BASE_RELEASE),--base-release '$(HANDOFF_BASE_RELEASE)' --changed-masks $(HANDOFF_MASKS)) \
+	  $(HANDOFF_ARGUMENTS) --file-list $(HANDOFF_SDC_LIST)
 
 .PHONY: handoff
-handoff: $(VIEWS) $(HANDOFF_NETLISTS) $(LAYOUT_DIR)/final.spef $(HANDOFF_SDC_LIST) scripts/handoff_manifest.py
-	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) \
-	  --design $(DESIGN) --grade '$(HANDOFF_GRADE)' --run-name '$(RUN_NAME)' --memories '$(HANDOFF_MEMORIES)' \
-	  $(HANDOFF_ARGUMENTS) --file-list $(HANDOFF_SDC_LIST)
+handoff: $(HANDOFF_MANIFEST)
 
 # ----------------------------------------------------------------------------
 # Checks on the released views
@@ -137,7 +161,7 @@ handoff-signoff:
 # Every check runs, and the target fails if any did. The ring timing reads
 # the package's own Liberty models.
 .PHONY: handoff-checks
-handoff-checks: handoff
+handoff-checks: $(HANDOFF_MANIFEST)
 	status=0; \
 	$(MAKE) --no-print-directory check-views || { echo "FAILED: check-views"; status=1; }; \
 	$(MAKE) --no-print-directory check-handoff-sdc || { echo "FAILED: check-handoff-sdc"; status=1; }; \
