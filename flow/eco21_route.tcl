@@ -83,7 +83,7 @@ foreach row [plan_rows [read_plan $::env(ECO_PLAN)] net] {
 }
 
 # ----------------------------------------------------------------------------
-# Routing on M2 to M4
+# Routing on M2 up to ECO_TOP_LAYER (M3 unless given; never above M4)
 # ----------------------------------------------------------------------------
 # A violation between a branch and its own tapped net is no fault: the two
 # are one net once spliced, and the spliced DEF is checked again. A branch in
@@ -114,7 +114,11 @@ proc real_violations {report} {
     return $violations
 }
 
-set_routing_layers -signal M2-M4
+set top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M3"}]
+if {$top_layer ni {M2 M3 M4}} {
+    error "ECO_TOP_LAYER $top_layer: the ECO may route on M2 to M4 only"
+}
+set_routing_layers -signal M2-$top_layer
 set attempts 0
 while 1 {
     incr attempts
@@ -128,7 +132,7 @@ while 1 {
     set failed [catch {
         tee -variable route_log [list detailed_route \
             -bottom_routing_layer M2 \
-            -top_routing_layer    M4 \
+            -top_routing_layer    $top_layer \
             -output_drc           $scratch_dir/route_drc.rpt \
             -verbose              1]
     } message]

@@ -103,9 +103,12 @@ G21_SPARES_CHECK  ?= $(PYTHON) scripts/check_spares.py --base-list $(G21_SPARES_
 G21_WINDOWS_CHECK ?= $(HANDOFF_PYTHON) scripts/check_eco_windows.py \
                        $(G21_START_DIR)/final.gds $(G21_LAYOUT_DIR)/final.gds \
                        $(G21_LAYOUT_DIR)/final.def $(G21_CHANGED_NETS) \
-                       --base-def $(G21_START_DIR)/final.def --out $(G21_WINDOWS_DIR)
+                       --base-def $(G21_START_DIR)/final.def --out $(G21_WINDOWS_DIR) \
+                       --threads $(G21_CHECK_THREADS)
 G21_MASKS_CHECK   ?= $(HANDOFF_PYTHON) scripts/check_masks.py \
-                       $(G21_START_DIR)/final.gds $(G21_LAYOUT_DIR)/final.gds --list $(G21_MASKS_LIST)
+                       $(G21_START_DIR)/final.gds $(G21_LAYOUT_DIR)/final.gds --list $(G21_MASKS_LIST) \
+                       --threads $(G21_CHECK_THREADS)
+G21_CHECK_THREADS ?= 4
 
 # Four-state reset on the 2.1 RTL with the bench and cases of its own copy
 G21_FOUR_STATE ?= FOUR_STATE_CASE_DIR=build/eco21/tests/cases FOUR_STATE_TB_DIR=build/eco21/tb \
@@ -118,6 +121,17 @@ g21-spares:
 g21-windows:
 	$(G21_WINDOWS_CHECK)
 
+# The window check must fail on a copy of the 2.1 stream with an M2 patch
+# 10 nm beside a changed net's wire, and on the planted rule: a crash or a
+# missing table is not the expected failure.
+.PHONY: g21-windows-planted
+g21-windows-planted:
+	rm -f $(G21_WINDOWS_DIR)/windows_planted.csv
+	if $(G21_WINDOWS_CHECK) --plant; then echo "FAILED: the planted spacing error passed"; exit 1; fi
+	awk -F, '$$7 == "M2.S.1" && $$10 > 0 { found = 1 } END { exit !found }' $(G21_WINDOWS_DIR)/windows_planted.csv \
+	  || { echo "FAILED: no new M2.S.1 marker in the planted run"; exit 1; }
+	@echo "planted spacing error caught"
+
 g21-masks:
 	$(G21_MASKS_CHECK)
 
@@ -128,7 +142,7 @@ g21-dropin:
 # Every own check of 2.0 on the ECO layout, insertion and skew measured
 # again, and the checks against the 2.0 layout
 G21_OWN_CHECKS     ?= backend-checks scan-shift power-corners
-G21_COMPARE_CHECKS ?= g21-spares g21-dropin g21-windows g21-masks
+G21_COMPARE_CHECKS ?= g21-spares g21-dropin g21-windows g21-windows-planted g21-masks
 
 g21-checks: g21-backend eco21-source
 	status=0; \

@@ -28,9 +28,15 @@ ECO21_ENV = FLOW_HOME=$(FLOW_HOME) \
             SCRATCH_DIR=$(ECO21_SCRATCH_DIR) \
             ECO_PLAN=$(ECO21_PLAN) \
             FUNC_SDC=$(ECO21_FUNC_SDC) \
-            SPLICED_DEF=$(ECO21_SCRATCH_DIR)/spliced.def
+            SPLICED_DEF=$(ECO21_SCRATCH_DIR)/spliced.def \
+            ECO_TOP_LAYER=$(ECO21_TOP_LAYER)
 
-ECO21_THREADS ?= 4
+# The changed nets are routed on M2 and M3 only. The technology LEF gives
+# the router every rule of M2 and M3 but not M4's spacing rules M4.S.3 to
+# M4.S.5, and a first route on M2 to M4 left 9 markers of those rules in the
+# flow's deck that 2.0 lacks (run record of release 2.1, section 4).
+ECO21_THREADS   ?= 4
+ECO21_TOP_LAYER ?= M3
 
 # $(call eco21_session,SCRIPT,LOG[,HANDLED]): HANDLED names error messages
 # that the script catches and acts on
@@ -76,7 +82,7 @@ ECO21_FINAL := $(ECO21_LAYOUT_DIR)/final.odb $(ECO21_LAYOUT_DIR)/final.def \
 
 $(ECO21_LAYOUT_DIR)/eco21.sha256: $(ECO21_START_DIR)/final.odb $(ECO21_START_DIR)/final.spef FORCE
 	$(call content_stamp,$(ECO21_START_DIR)/final.odb $(ECO21_START_DIR)/final.def $(ECO21_START_DIR)/final.spef \
-	  $(ECO21_PLAN) $(ECO21_SCRIPTS),threads=$(ECO21_THREADS))
+	  $(ECO21_PLAN) $(ECO21_SCRIPTS),threads=$(ECO21_THREADS) top=$(ECO21_TOP_LAYER))
 
 $(ECO21_FINAL) &: $(ECO21_LAYOUT_DIR)/eco21.sha256 $(ECO21_SCRATCH_DIR)/plan_check.done
 	@mkdir -p $(ECO21_LAYOUT_DIR)/logs $(ECO21_REPORT_DIR) $(ECO21_SCRATCH_DIR)
