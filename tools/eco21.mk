@@ -158,9 +158,18 @@ g21-checks: g21-backend eco21-source
 	exit $$status
 
 # The committed picture and spare list of the 2.1 block
-g21-doc: g21-spares
+g21-doc: g21-spares $(G21_LAYOUT_DIR)/eco_nets.png
 	$(G21_MAKE) doc-picture DOC_PICTURE=doc/images/pelmo_cpe_1200_eco_routed.png
+	convert -resize 640x -colors 96 $(G21_LAYOUT_DIR)/eco_nets.png png8:doc/images/pelmo_cpe_1200_eco_nets.png
 	cp $(G21_SPARES) doc/pelmo_cpe_1200_eco_spares.csv
+
+# The changed nets alone over the placed cells
+$(G21_LAYOUT_DIR)/eco_nets.png: $(G21_LAYOUT_DIR)/final.def $(G21_CHANGED_NETS) flow/picture_eco.tcl
+	$(LAYOUT_ENV) LAYOUT_DIR=$(G21_LAYOUT_DIR) LAYOUT_PICTURE_DEF=$(G21_LAYOUT_DIR)/final.def \
+	  ECO_NETS=$(G21_CHANGED_NETS) LAYOUT_PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture_eco.tcl \
+	  > $(G21_LAYOUT_DIR)/logs/eco_nets_picture.log 2>&1 \
+	  || { tail -n 20 $(G21_LAYOUT_DIR)/logs/eco_nets_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Pair of 2.1 copies
