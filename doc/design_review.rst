@@ -402,6 +402,87 @@ Runs are named as in the run table.
      - CI time on a clean clone, in the 2.0 release record: 750 s on
        ``3b12cb5``, beside release run R4
 
+1.5 Review of release 2.1
+-------------------------
+
+Release 2.1 adds STATUS bit 3 and ID 0xCE02 in metal only on the routed 2.0
+database (specification, section 18). Runs are named as in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-30
+     - high
+     - The 1.1 ECO stage deletes each changed net's wires and routes them
+       again up to M7, and the router also moves neighbours and clock
+       trunks. The clock runs on M4 to M7, so a 2.1 route in that manner
+       moves wires on V4 and above, and the frozen layers fail; or it moves
+       clock wires on M4 while the frozen clock tree (cells, places, sinks)
+       still passes, and the signed-off insertion, skew and reference pin
+       no longer hold.
+     - The changed nets are routed in a scratch session from the 2.0 DEF in
+       which every unchanged net, the clock included, is held as special
+       wiring, on M2 to M4 only, and their wiring is spliced into the
+       patched DEF. A tapped net keeps its 2.0 wiring and gains a branch.
+       The rerouted-net goal is the plan's count of changed nets. Router
+       behaviour never opens a mask.
+     - sign-off's frozen items on the 2.1 block: V4 to Pad,
+       placement, clock tree and base layers unchanged, 85 rerouted nets
+       against the plan's 85 (runs Z3 and R5); the stage's comparison of
+       every unchanged net with 2.0, the 418 clock nets included (Z2, Z4);
+       insertion, skew and the hand-off reference pin measured again on the
+       2.1 layout (R5)
+   * - DR-31
+     - medium
+     - Only spare groups 17, 23 and 29 lie within about 20 µm of the
+       egress, 39 LVT gates in all. Eight exact 8-bit compares and an OR
+       tree need at least 64 two-input reductions, so the detect would
+       spread across band 3 to groups 30 to 35 µm away and take the SLVT
+       spares beside the output rotator.
+     - Tap 2.0's own limit term (sign set, bits 6 to 1 clear) and AND it
+       with bit 0 clear, about 24 gates in all. Count gates by type against
+       the near groups before routing, and keep the SLVT spares free.
+     - the gate count by group in the ECO plan (run record of
+       release 2.1, section 3): 23 detect gates from groups 17, 23 and 29
+       and the next column, no SLVT spare (Z1); the bench's block at -127
+       leaves bit 3 clear (K2)
+   * - DR-32
+     - medium
+     - The four-state script always read the root bench, which expects ID
+       0xCE01, so on the 2.1 RTL it fails on the ID read after reset. The
+       pair generator stops on its ID check, the block generator refuses a
+       STATUS access near a status event, which rules out a set in the
+       cycle of a clear, and the model answers ring reads before it finds
+       the limited blocks.
+     - The 2.1 patch changes the model's ID, the pair generator's expected
+       ID and the four-state bench's reset table. Each function check reads
+       its bench from the same copy as its RTL. The model finds the limit
+       events first, and the generator's guard covers bits 0 and 1 only.
+     - four-state, block and pair benches on the 2.1 RTL, each
+       read from the copy (K2: the four-state check fails with the root
+       bench and passes with the copy's); the set in the cycle of a clear
+       in the ``saturation`` run (K2)
+   * - DR-33
+     - medium
+     - Sign-off's DRC on ASAP7 checks a sample of windows (39 of 192 in the
+       2.0 sign-off). The 2.1 change lies on M1 to M4 only, and its set
+       path alone crosses about 15 windows, so DRC can pass with errors in
+       the only masks that change.
+     - The ECO stage runs the flow's KLayout deck on every window that a
+       changed net crosses and compares the markers with 2.0's. The run
+       record lists the windows.
+     - ``make g21-windows`` among the 2.1 own checks: it failed on
+       the first route on M2 to M4 with 9 M4 markers that 2.0 lacks (Z2)
+       and passes on the route on M2 and M3 (Z4, R5); ``make
+       g21-windows-planted`` catches a planted M2 spacing error on every
+       release
+
 2 Changes after the review
 ==========================
 

@@ -624,3 +624,71 @@ memory. Timed from the models, the ring meets setup with +201.6 ps at SS
 and hold with +77.4 ps at FF (the scan path) in both modes. The pair's IR
 drop share is 0.21% on VDD and 0.23% on VSS.
 
+
+15 Release 2.1: east-limit status
+=================================
+
+Release 2.1 is the 1.2 GHz part of section 14 with STATUS bit 3, east limit,
+and ID 0xCE02 (specification, section 18). It was made in metal only on the
+routed 2.0 database, so the cells, their places, the clock tree, the scan
+chains, the pins and every layer from V4 up are those of release 2.0, and a
+2.1 copy drops into the same column. The figures of this section come from
+release run R5 unless another run is named.
+
+15.1 What software sees
+-----------------------
+
+- ID reads 0xCE02. Releases 1.0 to 2.0 read 0xCE01, and their STATUS bit 3
+  reads 0, so software can test ID before it relies on bit 3.
+- STATUS bit 3 is set when a valid block leaves on ``e_data`` with at least
+  one component that the east limit changed from -128 to -127. It is in
+  effect from the cycle in which that block is presented on ``e_data``: a
+  register read whose data word is presented in that cycle or later returns
+  it set. Bubbles, blocks with no component at -128 and blocks whose
+  components are at -127 leave it unchanged.
+- A write of 1 to bit 3 clears it from the next cycle, unless a limited
+  block is presented on ``e_data`` in that cycle; the bit then stays set.
+  Writing 1 to bits 0 to 2 leaves bit 3 as it is.
+- Reset clears it. A limited block presented in the first reset cycle does
+  not survive the reset.
+
+The demapper's gain control can poll STATUS over the ring and clear bit 3
+after each read that found it set; a block limited between the read and
+the clear is not lost, because a set in the cycle of the clear wins and any
+later set shows at the next read.
+
+15.2 Masks and package
+----------------------
+
+The ECO changed the masks V1, M2, V2 and M3. M1, V3, M4 and every layer
+from V4 up, and every cell and its place, are as in release 2.0
+(``scripts/check_masks.py``, @MASKS_R5@). ``make g21-handoff RUN_NAME=<run>``
+writes ``build/handoff/pelmo_cpe_1200_eco`` with the views of section 1
+rebuilt from the ECO's database, the spare list with a ``used`` column, and
+the list of changed masks. Its MANIFEST names the release (2.1), the base
+(2.0), the commit, the run and the masks. The LEF equals the 2.0 LEF in
+outline, pins and band obstructions (``make g21-dropin``), and the
+stand-alone constraint files refer the port delays to @REFPIN_R5@.
+
+15.3 Timing, clock and power
+----------------------------
+
+No cell moved and no clock wire changed, so the clock arrival, the port
+budgets and the port timing are those of release 2.0 (section 14.2):
+@TIMING_R5@
+
+15.4 Spares left
+----------------
+
+The ECO used 33 spare gates and flops in 10 groups (10, 11, 16, 17, 18, 19,
+20, 22, 23 and 29), and their tie cells: the detect beside the egress, the
+status flop ``spare_18_0`` with its gates beside the register file, two
+repeaters on the row at y = 55.6 um, and the ID gates. No SLVT spare was
+used. The other 32 groups are whole, and the used groups keep the gates
+listed as unused in the package's spare list, so 759 of the 798 spare cells
+remain for later fixes in metal only.
+
+15.5 Two copies
+---------------
+
+@PAIR_R5@

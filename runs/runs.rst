@@ -105,6 +105,24 @@ R4     3b12cb5   release 2.0: make    +32.5       0          +10.1      8       
                  release on a clean
                  clone, every block
                  and pair
+K2     f744435   2.1 function:        n/a         n/a        n/a        n/a       n/a    n/a
+                 bench, mutants,
+                 coverage, faults
+Z1     887379f   2.1 ECO plan         n/a         n/a        n/a        n/a       n/a    n/a
+Z2     887379f   2.1 ECO route on     +29.6       0          +10.3      0         0      8,413.5
+                 M2 to M4             (flow)      (flow)     (flow)
+Z3     cd200da   2.1 block sign-off   +32.5       0          +10.1      0         0      8,413.5
+                 of Z2, recorded
+U7     f744435   2.1 mutants, second  n/a         n/a        n/a        n/a       n/a    n/a
+                 draw, new stimulus
+Q8     cd200da   2.1 pair sign-off    -87.9       -9,700     -164.7     n/a       0      n/a
+                 on Z2's views
+Z4     53b1804   2.1 ECO route on     +29.6       0          +10.3      0         0      8,413.5
+                 M2 and M3            (flow)      (flow)     (flow)
+R5     537cd4b   release 2.1: make    @R5S@       @R5T@       @R5H@       0         0      8,413.5
+                 release on a clean
+                 clone, 2.0 and 2.1
+                 blocks and pairs
 =====  ========  ===================  ==========  =========  =========  ========  =====  ==========
 
 T1 chose two estimate points (run record "Synthesis run: size by
@@ -216,3 +234,18 @@ clean clone of ``3b12cb5`` in 190 minutes, with ``SIGNOFF PASS`` for the
 OPEN`` for both pairs with only their listed items open, every own check
 passing, and both packages built and checked.
 
+K2, U7 and Z1 to Z4 are release 2.1, STATUS bit 3 and ID 0xCE02 by a
+metal-only ECO on the 2.0 base (run record "Runs Z1 to Z4, K2, U7 and Q8:
+release 2.1, a metal-only ECO on 2.0"). K2 ran the function checks of the
+2.1 RTL and passed them; U7 drew the mutants again, found six survivors,
+and caught each with new stimulus. Z1 is the ECO plan, 33 spares and 85
+changed nets. Z2 routed the changed nets on M2 to M4 with no router
+violation, and Z3 signed that layout off with ``--record``: ``SIGNOFF
+PASS``. The window check then found 9 M4 markers on Z2 that 2.0 lacks, in
+rules that the technology LEF does not give the router, and Z4 routed the
+nets again on M2 and M3. Q8 is the 2.1 pair on Z2's views: only the open
+items of the earlier pairs failed, and a stale copy of the block GDS, which
+a rebuild of the pair mended; its TNS is the report's rounded 9.7 ns. The ECO rows give the flow's slack on the
+whole block and the router's violations, not the global router's overflow.
+
+R5 is release 2.1 (run record "Run R5: release 2.1"): @R5_SUMMARY@

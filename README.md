@@ -19,10 +19,24 @@ outline, so either drops into the same column:
 - Release 2.0, the 1.2 GHz grade (period 0.8333 ns), is a new base of the
   1.1 function, synthesized and laid out at the new period with 798 spare
   cells for later fixes in metal only (specification, section 17).
+- Release 2.1 is the 1.2 GHz part with STATUS bit 3, east limit, and ID
+  0xCE02, made in metal only on the routed 2.0 database from 33 of its
+  spare cells: no cell added, removed, moved or resized, and every layer
+  from V4 up as in 2.0 (specification, section 18). The 1.125 GHz part has
+  no spares and does not get the bit.
 
-![Routed pelmo_cpe of the 1.2 GHz grade, run G4](doc/images/pelmo_cpe_1200_routed.png)
+![Routed pelmo_cpe of release 2.1, run R5](doc/images/pelmo_cpe_1200_eco_routed.png)
 
-The release 1.1 block is pictured in `doc/images/pelmo_cpe_routed.png` (run
+The 85 nets that the 2.1 ECO changed, alone over the cells (M2 red, M3
+green): the detect beside the egress on the east edge, the set wire along
+the row at y = 55.6 um under the bands, the status flop and the read and ID
+gates beside the register file on the west edge, and the tapped
+`n_cfg_data[3]` net from the north edge.
+
+![Changed nets of release 2.1, run R5](doc/images/pelmo_cpe_1200_eco_nets.png)
+
+The 2.0 base is pictured in `doc/images/pelmo_cpe_1200_routed.png` (run
+G4) and the release 1.1 block in `doc/images/pelmo_cpe_routed.png` (run
 E1).
 
 ## Releases
@@ -35,84 +49,84 @@ kept in the repository.
 | 1.0 | `1ab0c6c` | R1 (`runs/release-1.0.rst`) | first release: block signed off, pair open on faults of the sign-off command |
 | 1.1 | `0e0759b` | R3 (`runs/release-1.1.rst`) | east components limited to -127 to 127 by a functional ECO; stand-alone hand-off SDC; sign-off's parasitics in the package; the views netlist without fill and taps |
 | 2.0 | `3b12cb5` | R4 (`runs/release-2.0.rst`) | the 1.2 GHz grade: a new base of the 1.1 function at 0.8333 ns with spare cells; same pins, outline and latency |
+| 2.1 | `537cd4b` | R5 (`runs/release-2.1.rst`) | STATUS bit 3 (east limit) and ID 0xCE02 by a metal-only ECO on the 2.0 base; masks V1, M2, V2 and M3 changed |
 
-Release 1.1's run R3, `make release RELEASE_RUN=R3` on a clean clone of
-`0e0759b` with an empty HOME, ran CI, the sign-off of the ECO block and the
-1.1 pair, every own check, and the package of the ECO block with its checks
-in one piece in 113 minutes, and passed. Release 2.0's run R4, `make
-release RELEASE_RUN=R4` on a clean clone of `3b12cb5` with an empty HOME,
-rebuilt every release, signed off the 1.0, 1.1 and 2.0 blocks (`SIGNOFF
-PASS`) and both pairs (`SIGNOFF OPEN` on their listed items), ran every own
-check and built and checked both packages in one piece in 190
-minutes, and passed. CI (`.ci/run`) passed on a second clean clone of the
-same commit in 750 s. The commits after `3b12cb5` change only documents:
-a corrected ring hold figure and the run's record.
+Release 1.1's run R3 (113 minutes) and release 2.0's run R4 (190
+minutes) each ran `make release` on a clean clone of their commit with an
+empty HOME and passed. @R5_PARAGRAPH@
 
 ## Status
 
-**The design is not signed off at every level.** The blocks of releases
-1.1 and 2.0 are signed off, and release run R4 signed off the release 1.0
-block again. Release 2.0's `pelmo_cpe_1200` gave `SIGNOFF PASS` in run G4 (`signoff
-run signoff/pelmo_cpe_1200.toml --record`), including the planted fault
-that removes the east clamp, and every own check passes on its layout (run
-F2). Release 1.1's `pelmo_cpe_eco` gave `SIGNOFF PASS` in run E1, with
-equivalence of the ECO's routed netlist with the patched RTL and the frozen
-items against the release 1.0 database, and every own check passes on the
-ECO layout (run F1). The pairs `pelmo_pair_1200` (run Q7) and
-`pelmo_pair_eco` (run Q6) give `SIGNOFF OPEN`: only rows of
-`signoff/pending` that name a fault of the sign-off command (`tool:`) and
-their records stay open.
+**The design is not signed off at every level.** Every block is signed
+off, and every pair is open only on rows of `signoff/pending` that name a
+fault of the sign-off command (`tool:`) and on its record.
 
-The 2.0 figures below come from G4 on the tree of commit `d4aecd3`, the own
-checks from F2 (`f487b48`) and the pair from Q7, all listed in
-`runs/runs.rst` with the run record `runs/grade-1200.rst`, and release run
-R4 reproduced every one of them on `3b12cb5`. The 1.1 figures
-come from E1 (`b03ccf1`), F1, Q6 and H2 (`runs/eco-east-clamp.rst`), which
-release run R3 reproduced on `0e0759b`. Release 1.0's figures are those of
-S6, Q5, W1 and H1 (`runs/release-1.0.rst`).
+- Release 2.1's `pelmo_cpe_1200_eco` gave `SIGNOFF PASS` with `--record`
+  in run Z3 (first route of the ECO, changed nets on M2 to M4) and @R5_BLOCK@
+  Equivalence compares the routed 2.1 netlist with the synthesized 2.1 RTL,
+  the frozen items hold against the 2.0 database (ports, pins, pin order,
+  outline, placement, clock tree, base layers, and V4 to Pad), no cell was
+  added, removed, moved or resized, and 85 nets changed against the plan's
+  85. Both planted faults (east clamp removed, bit 3 never set) fail the
+  bench.
+- Release 2.0's `pelmo_cpe_1200` gave `SIGNOFF PASS` in G4 and again in R5;
+  release 1.1's `pelmo_cpe_eco` in E1 and R3 (and R4); release 1.0's
+  `pelmo_cpe` in S6, R1 and R4.
+- The pairs `pelmo_pair_1200_eco` (Q8, R5), `pelmo_pair_1200` (Q7, R5),
+  `pelmo_pair_eco` (Q6) and `pelmo_pair` (Q5) give `SIGNOFF OPEN`.
+
+The 2.1 figures below come from release run R5 on commit `537cd4b`, with the
+function checks of K2 and U7, the plan Z1, the ECO routes Z2 and Z4, the
+first sign-off Z3 and the pair trial Q8, all listed in `runs/runs.rst` with
+the run record `runs/eco-2.1.rst`. The 2.0 figures come from G4 (`d4aecd3`),
+F2 and Q7 and were reproduced by R4 on `3b12cb5`; the 1.1 figures from E1,
+F1, Q6 and H2, reproduced by R3 on `0e0759b`; release 1.0's from S6, Q5, W1
+and H1.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured results
-of the two grades. Where a target differs by grade, the 2.0 limit is given
-after the 1.1 one.
+of the two grades and of release 2.1. Where a target differs by grade, the
+2.0 limit is given after the 1.1 one.
 
-| Target | Limit | 1.1, 1.125 GHz | 2.0, 1.2 GHz |
-|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C with 5% OCV | 0.8888 ns / 0.8333 ns | setup +14.3 ps (E1) | setup +32.5 ps (G4) |
-| Hold at FF | 0 ps | +5.4 ps (E1) | +10.1 ps (G4) |
-| Scan shift mode (100 MHz) | met | setup +4,563 ps, hold +5.4 ps (E1) | setup +4,564 ps, hold +10.1 ps (G4) |
-| Throughput | 4 symbols/cycle | 4.000 (E1) | 4.000 (G4) |
-| Latency, every format and window | at most 96, fixed | 92, spread 0 (E1) | 92, spread 0 (G4) |
-| East range | -127 to 127 | every component (K1, E1) | every component (G4); the clamp's removal fails the bench (G4) |
-| ECO frozen items and cells | unchanged; at most 24 added | unchanged; 24 added, none moved, removed or resized (E1) | n/a (new base) |
-| Insertion delay at SS | at most 350 ps | 245.1 ps (F1) | 256.0 ps (F2) |
-| Clock skew | at most 80 ps | 29.2 ps (F1) | 35.5 ps (F2) |
-| SLVT share | at most 35% | 11.1% (F1) | 13.2% (F2) |
-| Outline | 157.248 x 112.320 um | kept (E1) | kept; LEF outline, pins and bands equal 1.1's (F2) |
-| Utilization after the scan swap | 51.5% to 53.0% / at most 56% | 52.38% (S6) | 53.07%, 53.57% with the spares (F2) |
-| Spare cells | none / about 1.5%, every logic cell within about 20 um | none | 798 cells in 42 groups, 1.52% of the synthesized cells, coverage 18.18 um (F2) |
-| Static IR drop | at most 1.5% per rail in the block | 0.84% (E1) | 0.89%, 6.23 mV (G4) |
-| Power on the workload | reported | 35.5, 41.9, 52.3 mW at SS, TT, FF (F1) | 39.2, 46.0, 57.6 mW at SS, TT, FF; 1.47 W a column at TT (F2) |
-| Routing | M1 to M7, M7 bands free | bands free (E1, F1) | bands free (G4, F2) |
-| DRC and LVS | clean | clean (E1) | clean (G4) |
-| Cells | estimate 50,000; at most 100,000 | 51,128 synthesized (E1) | 52,549 synthesized, 57,758 placed (G4) |
-| Mutants | 85% and 70% | 90.0% and 100% (E1) | 90.0% and 100% (G4) |
-| Coverage | 90% lines and branches | 99.8% and 99.2% (E1) | 99.8% and 99.2% (G4) |
-| No input-to-output path | none | 0 arcs (F1) | 0 arcs (F2) |
-| Views against the routed block | within 3% | within 0.56% (F1) | within 0.88% (F2) |
-| Pin mates | within one track | 93 pairs, offset 0 (F1) | 93 pairs, offset 0 (F2) |
-| Package SDC against sign-off | port slacks within 1 ps | within 0.59 ps (H2) | within 0.37 ps (H3) |
-| Pair: ring between copies | setup and hold met | +211.1 ps setup, +78.8 ps hold (Q6) | +201.6 ps setup at SS, +77.4 ps hold at FF from the models (scan path); met flat too (Q7) |
-| Pair: port budgets | met | met flat (+56.8 ps setup, +54.5 ps hold at SS); from the models open (`tool:`) (Q6) | met flat (+8.7 ps setup, +58.8 ps hold at SS); from the models open (`tool:`) (Q7) |
-| Pair: IR drop share | at most 0.5% per rail | 0.20% and 0.21% (Q6) | 0.21% and 0.23% (Q7) |
+| Target | Limit | 1.1, 1.125 GHz | 2.0, 1.2 GHz | 2.1, 1.2 GHz |
+|---|---|---|---|---|
+| Clock at SS, 0.63 V, 100 C with 5% OCV | 0.8888 ns / 0.8333 ns | setup +14.3 ps (E1) | setup +32.5 ps (G4) | setup @R5_SETUP@ (R5) |
+| Hold at FF | 0 ps | +5.4 ps (E1) | +10.1 ps (G4) | @R5_HOLD@ (R5) |
+| Scan shift mode (100 MHz) | met | setup +4,563 ps, hold +5.4 ps (E1) | setup +4,564 ps, hold +10.1 ps (G4) | @R5_SHIFT@ (R5) |
+| Throughput | 4 symbols/cycle | 4.000 (E1) | 4.000 (G4) | 4.000 (R5) |
+| Latency, every format and window | at most 96, fixed | 92, spread 0 (E1) | 92, spread 0 (G4) | 92, spread 0 (R5) |
+| East range | -127 to 127 | every component (K1, E1) | every component (G4); the clamp's removal fails the bench (G4) | every component; the clamp's removal fails the bench (R5) |
+| STATUS bit 3 and ID | bit 3 as in specification section 18; ID 0xCE02 in 2.1 | bit 3 reads 0, ID 0xCE01 (E1) | bit 3 reads 0, ID 0xCE01 (G4) | set, held, cleared, set in the cycle of a clear, kept through bubbles, limit-free and -127 blocks, reset; ID 0xCE02 (K2, R5); a fault that never sets it fails the bench (R5) |
+| ECO frozen items and cells | unchanged; cells as the configuration's goals | unchanged; 24 added, none moved, removed or resized (E1) | n/a (new base) | unchanged, V4 to Pad included; 0 added, removed, moved or resized; 85 nets rerouted of the plan's 85 (R5) |
+| Masks changed | 2.1: M1 to M4, V1 to V3 at most | all | all | V1, M2, V2, M3 (R5) |
+| Insertion delay at SS | at most 350 ps | 245.1 ps (F1) | 256.0 ps (F2) | @R5_INS@ (R5) |
+| Clock skew | at most 80 ps | 29.2 ps (F1) | 35.5 ps (F2) | @R5_SKEW@ (R5) |
+| SLVT share | at most 35% | 11.1% (F1) | 13.2% (F2) | @R5_SLVT@ (R5) |
+| Outline | 157.248 x 112.320 um | kept (E1) | kept; LEF outline, pins and bands equal 1.1's (F2) | kept; LEF outline, pins and bands equal 2.0's (R5) |
+| Utilization after the scan swap | 51.5% to 53.0% / at most 56% | 52.38% (S6) | 53.07%, 53.57% with the spares (F2) | as 2.0 (R5) |
+| Spare cells | none / about 1.5%, every logic cell within about 20 um | none | 798 cells in 42 groups, 1.52% of the synthesized cells, coverage 18.18 um (F2) | 39 used (33 gates and flops, 6 ties) in 10 groups, 32 groups whole (R5) |
+| Static IR drop | at most 1.5% per rail in the block | 0.84% (E1) | 0.89%, 6.23 mV (G4) | @R5_IR@ (R5) |
+| Power on the workload | reported | 35.5, 41.9, 52.3 mW at SS, TT, FF (F1) | 39.2, 46.0, 57.6 mW at SS, TT, FF; 1.47 W a column at TT (F2) | @R5_POWER@ (R5) |
+| Routing | M1 to M7, M7 bands free | bands free (E1, F1) | bands free (G4, F2) | bands free; changed nets on M2 and M3 only (R5) |
+| DRC and LVS | clean | clean (E1) | clean (G4) | clean (R5); no marker in the changed windows that 2.0 lacks (R5) |
+| Cells | estimate 50,000; at most 100,000 | 51,128 synthesized (E1) | 52,549 synthesized, 57,758 placed (G4) | 52,436 synthesized; placement of 2.0 (R5) |
+| Mutants | 85% and 70% | 90.0% and 100% (E1) | 90.0% and 100% (G4) | @R5_MUT@ (R5); 100% and 100% in a second draw (U7) |
+| Coverage | 90% lines and branches | 99.8% and 99.2% (E1) | 99.8% and 99.2% (G4) | @R5_COV@ (R5) |
+| No input-to-output path | none | 0 arcs (F1) | 0 arcs (F2) | @R5_ARCS@ (R5) |
+| Views against the routed block | within 3% | within 0.56% (F1) | within 0.88% (F2) | @R5_VIEWS@ (R5) |
+| Pin mates | within one track | 93 pairs, offset 0 (F1) | 93 pairs, offset 0 (F2) | 93 pairs, offset 0 (R5) |
+| Package SDC against sign-off | port slacks within 1 ps | within 0.59 ps (H2) | within 0.37 ps (H3) | @R5_SDC@ (R5) |
+| Pair: ring between copies | setup and hold met | +211.1 ps setup, +78.8 ps hold (Q6) | +201.6 ps setup at SS, +77.4 ps hold at FF from the models (scan path); met flat too (Q7) | @R5_RING@ (R5) |
+| Pair: port budgets | met | met flat (+56.8 ps setup, +54.5 ps hold at SS); from the models open (`tool:`) (Q6) | met flat (+8.7 ps setup, +58.8 ps hold at SS); from the models open (`tool:`) (Q7) | @R5_PORTS@ (R5) |
+| Pair: IR drop share | at most 0.5% per rail | 0.20% and 0.21% (Q6) | 0.21% and 0.23% (Q7) | @R5_PAIRIR@ (R5) |
 
 The power figures count the memories at the power that the specification
 assumes at each clock (2.0 and 1.5 mW at 1.125 GHz, 2.14 and 1.6 mW at
 1.2 GHz), and every figure that touches a memory rests on its typical-only
-model, so it is an estimate. Sign-off's own power check gives 63.41 mW (E1)
-and 68.80 mW (G4) at TT, because it adds the memories' typical Liberty power
-to those assumptions.
+model, so it is an estimate. Sign-off's own power check gives 63.41 mW (E1),
+68.80 mW (G4) and @R5_SOPOWER@ (R5) at TT, because it adds the memories'
+typical Liberty power to those assumptions.
 
 ## Use
 
@@ -120,97 +134,105 @@ to those assumptions.
 |---|---|
 | `make test` | sign-off of the release 1.0 RTL: lock, design description, the twelve bench runs, mutants and coverage |
 | `make test-1200`, `make test-eco`, `make test-pair-eco` | the same on the patched RTL that releases 1.1 and 2.0 share, with its regenerated cases, under the 2.0 or the 1.1 configuration, and the 1.1 pair's bench |
-| `make ci` | what CI runs (`.ci/run`): `test` and `test-1200`, then the 2.0 base through synthesis and global placement with its spares, equivalence of the placed netlist, the early constraint checks of the 2.0 block and pair, and the floorplan, chain, pin-mate and spare checks |
+| `make test-1200-eco`, `make test-pair-1200-eco` | the same on the release 2.1 RTL (`build/eco21`), and the 2.1 pair's bench |
+| `make ci` | what CI runs (`.ci/run`): `test`, `test-1200` and `test-1200-eco` side by side, then the 2.0 base through synthesis and global placement with its spares, equivalence of the placed netlist, the early constraint checks of the 2.0 block and pair, and the floorplan, chain, pin-mate and spare checks |
 | `make backend` | synthesis to routed GDS, timing reports and views of release 1.0 |
-| `make eco-layout`, `make eco-backend` | the ECO stage on the routed release 1.0 database, then GDS, timing, views and picture of the ECO block |
+| `make eco-layout`, `make eco-backend` | the 1.1 ECO stage on the routed release 1.0 database, then GDS, timing, views and picture of the ECO block |
 | `make g2-backend` | the 2.0 base from synthesis at 0.8333 ns to GDS, timing and views |
-| `make eco-checks`, `make g2-checks`, `make pair-eco-checks`, `make pair-1200-checks` | every own check on the 1.1 or 2.0 layout, and each pair's flat timing and pad checks |
-| `make signoff` | every release from a clean checkout: release 1.0's database, the 1.1 ECO block and pair, the 2.0 block and pair; the sign-off command on the 1.1 and 2.0 blocks (with `--record`) and pairs, and every own check |
-| `make eco-handoff RUN_NAME=...`, `make g2-handoff RUN_NAME=...` | the 1.1 or 2.0 hand-off package in `build/handoff/` with its manifest; the 2.0 package adds the spare list |
-| `make eco-handoff-checks`, `make g2-handoff-checks` | views, constraint files against sign-off, pin mates, two-copy timing from the package's models, and sign-off's timing with the package's constraints |
-| `make release RELEASE_RUN=...` | `make ci`, `make signoff`, and both packages with their checks, in one piece |
+| `make g21-layout`, `make g21-backend` | the 2.1 metal-only ECO on the routed 2.0 database by the committed plan `eco21/status_plan.csv`, then GDS, extraction, timing, views and picture |
+| `make eco-checks`, `make g2-checks`, `make g21-checks` | every own check on the 1.1, 2.0 or 2.1 layout; for 2.1 also the used spares, the drop-in comparison with 2.0, the DRC of the changed windows against 2.0 (with its planted error) and the changed masks |
+| `make pair-checks`, `make pair-eco-checks`, `make pair-1200-checks`, `make pair-1200-eco-checks` | each pair's flat timing and pad checks |
+| `make signoff` | every release from a clean checkout: `signoff-1000` (release 1.0's database and pair, the 1.1 ECO block and pair) and `signoff-1200` (the 2.0 base and pair, the 2.1 ECO block and pair), the sign-off command on every block (with `--record`) and pair, and every own check |
+| `make eco-handoff`, `make g2-handoff`, `make g21-handoff` (each with `RUN_NAME=...`) | the 1.1, 2.0 or 2.1 hand-off package in `build/handoff/` with its manifest; 2.0 adds the spare list, 2.1 the used spares and the changed masks |
+| `make eco-handoff-checks`, `make g2-handoff-checks`, `make g21-handoff-checks` | views, constraint files against sign-off, pin mates, two-copy timing from the package's models, and sign-off's timing with the package's constraints, on the package as built |
+| `make release RELEASE_RUN=...` | `make ci`, `make signoff-1200`, and the 2.0 and 2.1 packages with their checks, in one piece; `RELEASE_SIGNOFF=signoff` and `RELEASE_PACKAGES="eco g2 g21"` take 1.0 and 1.1 in too |
 | `make mutant-proofs`, `make mutant-proofs-eco` | equivalence runs of the mutants that change nothing at the ports, on the 1.0 or the patched sources |
-| `make g2-doc` | the committed 2.0 picture and spare list |
+| `make g2-doc`, `make g21-doc` | the committed 2.0 or 2.1 picture and spare list |
 | `python3 model/gen_cases.py` | regenerates the release 1.0 bench vectors from the reference model |
 
 CI places the release 2.0 flow: synthesis of the patched RTL at 0.8333 ns
-and its placement with spares. The 1.0 and 1.1 layouts are built by `make
-signoff` only.
+and its placement with spares. The 1.0 and 1.1 layouts and the 2.1 ECO are
+built by `make signoff` only, and the 2.0 and 2.1 layouts by `make release`
+too.
 
 The flow needs the tools listed in `tools/README.rst` and the sign-off
 command `signoff` (run `signoff help`), installed on the build machine,
 which judges every level. Only its `SIGNOFF PASS` counts as signed off.
 Build results go to `build/`. The integration notes for the chip team are
-`doc/integration.rst`, with the 1.2 GHz grade in section 14.
+`doc/integration.rst`, with the 1.2 GHz grade in section 14 and release 2.1
+in section 15.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, design review table, integration notes, the 2.0 spare list |
+| `doc/` | specification, interface, design review table, integration notes, the 2.0 spare list and the 2.1 list of used spares |
 | `rtl/` | SystemVerilog of both levels as released in 1.0, one module per file |
 | `eco/` | the release 1.1 patches to the RTL, model and cases, which release 2.0 shares, and the make include that applies them to a copy in `build/eco` |
+| `eco21/` | the release 2.1 patches on the 1.1 copy, the make include that applies them in `build/eco21`, and the committed ECO plan |
 | `model/` | bit-exact reference model and vector generators |
 | `tb/`, `tests/cases/` | self-checking benches, memory models and generated vectors |
-| `tests/faults/` | the planted fault of the east clamp |
+| `tests/faults/` | the planted faults: the east clamp removed (1.1 and 2.0 copy, 2.1 copy) and STATUS bit 3 never set (2.1) |
 | `constraints/` | SDC for the functional and scan shift modes of each level and grade |
-| `flow/` | layout scripts by stage: floorplan, scan, power grid, placement, spare cells, clock tree, routing, ECO rounds, the release 1.1 ECO, extraction, views |
+| `flow/` | layout scripts by stage: floorplan, scan, power grid, placement, spare cells, clock tree, routing, ECO rounds, the release 1.1 ECO, the release 2.1 metal-only ECO, extraction, views |
 | `tools/` | the tool-specific make includes and scripts (see `tools/README.rst`) |
-| `scripts/` | the project's own checks, the power report, the hand-off constraints and manifest, the path list and the mutant proofs |
+| `scripts/` | the project's own checks, the power report, the hand-off constraints and manifest, the path list, the mutant proofs, and the 2.1 plan generator and DEF splicer |
 | `designs/` | design descriptions of each level and release for the sign-off command |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `runs/` | run table, run records and the 2.0 path list |
+| `runs/` | run table, run records, the 2.0 path list and excerpts of sign-off reports |
 
 ## Closed
 
-- `pelmo_cpe_1200`, the release 2.0 block: `SIGNOFF PASS` in G4 with the
-  locked 1.2 GHz limits, the outline goal included, and the planted clamp
-  fault caught by the bench. No RTL change was needed for the shorter
-  period (path list and runs in `runs/grade-1200.rst`).
-- Every own check passes on the 2.0 layout (F2): floorplan and chains with
-  the spare flops, pin mates, insertion and skew, SLVT share, free M7 bands,
+- `pelmo_cpe_1200_eco`, the release 2.1 block: `SIGNOFF PASS` with the
+  locked 1.2 GHz limits and the ECO's own goals in Z3 and R5 (see Status).
+  The plan (Z1) taps 2.0's own limit terms and uses 33 LVT spares in 10
+  groups, none of the SLVT spares; the stage routes the 85 changed nets in
+  a scratch session with every other net held, and keeps every unchanged
+  net, the 418 clock nets included, as in 2.0 (Z2, Z4).
+- Every own check passes on the 2.1 layout (R5): floorplan and chains, pin
+  mates, insertion and skew measured again, SLVT share, free M7 bands,
   views with no input-to-output arc, scan shift through all eight chains,
-  spare cells, the drop-in comparison with the 1.1 LEF, four-state reset and
-  the power report at 1.2 GHz.
-- The review of the 1.2 GHz grade, DR-25 to DR-29, each with its run
-  (`doc/design_review.rst`).
-- `pelmo_cpe_eco`, the release 1.1 block: `SIGNOFF PASS` in E1, with every
-  own check passing on the ECO layout (F1) and release run R3 reproducing
-  both. The planted clamp fault is now in its configuration too.
-- The mutant proofs of the three survivors were repeated on the patched
-  sources and decided equal (U6).
-- `pelmo_pair_1200` and `pelmo_pair_eco`: the flat timing check passes
-  every port and the ring, setup and hold, flat and from the models, in
-  both modes at SS, TT and FF, and every DRC marker is a memory landing pad
-  (Q7, Q6). The 2.0 pair's tightest port is `w1_sof` into copy 1's pattern
-  memory, +8.7 ps of setup at SS, which the path list predicted at +1.3 ps.
-- `pelmo_cpe` release 1.0 stays buildable: `make backend` rebuilds its
-  routed database from the committed RTL and scripts, and the ECO starts
-  from it.
+  four-state reset on the 2.1 RTL with its own bench, the power report at
+  1.2 GHz, the used-spare check, the drop-in comparison with the 2.0 LEF,
+  the changed masks, and the DRC of every window that a changed net crosses
+  against 2.0, which fails on a planted M2 spacing error.
+- The function of release 2.1 (K2): bench with the bit-3 sequence inside
+  the twelve runs, coverage, mutants, both planted faults; the 1.0, 1.1 and
+  2.0 benches still pass on their own RTL. The six survivors of a second
+  mutant draw got stimulus and are caught (U7).
+- The review of release 2.1, DR-30 to DR-33, each with its run
+  (`doc/design_review.rst`), and the two findings of the 2.0 review: a
+  package is built once and its checks read it as built, and `make
+  signoff` signs off the 1.0 pair again.
+- `pelmo_cpe_1200` (2.0), `pelmo_cpe_eco` (1.1) and `pelmo_cpe` (1.0) stay
+  signed off and buildable from this commit (G4, E1, S6; R5 repeated 2.0).
+- Every pair's flat timing check passes every port and the ring, setup and
+  hold, flat and from the models, in both modes at SS, TT and FF, and every
+  DRC marker of a pair is a memory landing pad (Q8 and R5, Q7, Q6, Q5). The
+  2.1 pair's tightest port is `w1_sof` into copy 1's pattern memory,
+  @R5_TIGHT@.
 
 ## Open
 
 Each open item has its row in `signoff/pending`.
 
-- `pelmo_pair_1200` and `pelmo_pair_eco` hold on their inputs in every
-  mode and corner, and setup on outputs at SS (`tool:`). The sign-off
-  command counts port budgets from the mean clock arrival at the registers
-  but leaves hardened blocks out, so at a pair, whose registers all lie
-  inside the copies' models, it counts from the `clk` port, ahead of the
-  copies' registers by their clock insertion. Hold then misses by up to
-  165.2 ps (Q7) and 165.7 ps (Q6) at SS, and output setup by 83.1 ps (Q7)
-  and 45.1 ps (Q6). Run Y1 repeated the 1.1 rows with the installed command
-  and found the same figures. Flat timing of both routed netlists, which
-  counts from the copies' registers, stands in and passes.
-- `pelmo_pair_1200` and `pelmo_pair_eco` DRC M4.W.3 (`tool:`): 97 markers
-  each, on the edges of the memories' M4 landing pads inside the copies.
-  The block's own sign-off merges the pads with the memories' LEF pins and
-  the pair's draws no pin for memories inside a hardened block. The pad
-  check (`make pair-1200-checks`, `make pair-eco-checks`) stands in and
+- `pelmo_pair_1200_eco`, `pelmo_pair_1200`, `pelmo_pair_eco` and
+  `pelmo_pair` hold on their inputs in every mode and corner, and setup on
+  outputs at SS (`tool:`). The sign-off command counts port budgets from
+  the mean clock arrival at the registers but leaves hardened blocks out,
+  so at a pair, whose registers all lie inside the copies' models, it
+  counts from the `clk` port, ahead of the copies' registers by their clock
+  insertion. Hold then misses by up to 164.7 ps (Q8), 165.2 ps (Q7) and
+  165.7 ps (Q6) at SS, and output setup by 87.9 ps (Q8), 83.1 ps (Q7) and
+  45.1 ps (Q6). Runs Y1 and Q8 repeated the rows with the installed
+  command (1.6d) and found the same cause. Flat timing of both routed
+  netlists, which counts from the copies' registers, stands in and passes.
+- The same pairs' DRC M4.W.3 (`tool:`): 97 markers each, on the edges of
+  the memories' M4 landing pads inside the copies. The block's own
+  sign-off merges the pads with the memories' LEF pins and the pair's draws
+  no pin for memories inside a hardened block. The pad check stands in and
   passes.
-- Neither pair has a recorded row in `runs/signoff.csv`, as neither is
-  signed off.
-- The same rows stand for the release 1.0 pair `pelmo_pair` (Q5).
+- No pair has a recorded row in `runs/signoff.csv`, as none is signed off.
 
 ## Weaknesses
 
@@ -229,5 +251,20 @@ Each open item has its row in `signoff/pending`.
   0.37 ps in 2.0). A later layout may need one file a corner, which the
   sign-off command cannot take as a mode's constraints.
 - The block bench is at the sign-off command's maximum of twelve runs, so
-  the release 1.1 cases share the `saturation` run.
+  the release 1.1 and 2.1 cases share the `saturation` run.
+- The pair benches read ID 0xCE02 in 2.1 but never STATUS bit 3 set; bit 3
+  is tested in the block bench only.
+- The 2.1 layout keeps three inverters with open outputs (they drove the
+  old D nets of the ring node's `out_data[0]`, `[1]` and `[3]`), and one of
+  those nets keeps its 2.0 wiring, a 14 um M5 run included, as a stub of 12
+  dead ends, because removing it would change M5.
+- Sign-off's record row of the 2.1 block was written by Z3 on the first
+  route (changed nets on M2 to M4); the final layout routes them on M2 and
+  M3, and R5 compared its figures with that row.
+- The window check runs the flow's deck on about 50 windows in each of 2.0
+  and 2.1 and takes about half an hour at 4 threads; it counts every rule
+  of the deck, also those that the 2.0 base breaks some 18,000 times in the
+  same windows.
+- CI runs no early check of the 2.1 levels, whose layout is an ECO of the
+  2.0 base that CI does place.
 - The sign-off DRC deck runs on 39 of the die's 192 windows.
