@@ -84,10 +84,12 @@ g2-doc: g2-spares
 g2-spares: $(G2_DIR)/layout/final.def
 	$(PYTHON) scripts/check_spares.py $< $(G2_DIR)/spares.csv
 
-# The 2.0 block must drop into the column of the 1.125 GHz part
+# The 2.0 block must drop into the column of the 1.125 GHz part. With the
+# default reference the 1.1 ECO block's views are built first, since make
+# signoff-1200 and make release build no 1.125 GHz layout of their own.
 G2_DROPIN_REFERENCE ?= $(ECO_VIEWS_DIR)/pelmo_cpe.lef
 
-g2-dropin:
+g2-dropin: $(if $(filter $(ECO_VIEWS_DIR)/%,$(G2_DROPIN_REFERENCE)),eco-source eco-backend)
 	$(PYTHON) scripts/check_dropin_lef.py $(G2_DROPIN_REFERENCE) $(G2_DIR)/views/pelmo_cpe.lef
 
 # Every own check on the routed 2.0 block; four-state on its RTL
