@@ -171,6 +171,28 @@ if {[info exists ::env(PAIR_TIMING_VIEW)]} {
     puts "PORTS [lower [worst max -from $inputs] [worst max -to $outputs]] [lower [worst min -from $inputs] [worst min -to $outputs]]"
     report_checks -from $inputs -path_delay min_max -digits 1 > $work/ports_from_inputs.rpt
     report_checks -to $outputs -path_delay min_max -digits 1 > $work/ports_to_outputs.rpt
+
+    # Every port's own worst setup and hold, tightest setup first, with the
+    # far end of an input's worst setup path, so that a named port can be
+    # followed from one release to the next
+    set rows {}
+    foreach port $inputs {
+        set ends [find_timing_paths -from $port -path_delay max]
+        set far [expr {[llength $ends] ? [get_full_name [[lindex $ends 0] pin]] : "none"}]
+        lappend rows [list [get_full_name $port] in [worst max -from $port] [worst min -from $port] $far]
+    }
+    foreach port $outputs {
+        lappend rows [list [get_full_name $port] out [worst max -to $port] [worst min -to $port] -]
+    }
+    set by_port [open $work/ports_by_port.txt w]
+    puts $by_port [format "%-22s %-4s %9s %9s  %s" port side setup_ps hold_ps worst_setup_end]
+    foreach row [lsort -real -index 2 [lsearch -all -inline -not -index 2 $rows none]] {
+        puts $by_port [format "%-22s %-4s %9s %9s  %s" {*}$row]
+    }
+    foreach row [lsearch -all -inline -index 2 $rows none] {
+        puts $by_port [format "%-22s %-4s %9s %9s  %s" {*}$row]
+    }
+    close $by_port
     puts "WORST [format %.1f [worst_slack -max]] [format %.1f [worst_slack -min]]"
     puts "DONE"
     exit 0
