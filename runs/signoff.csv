@@ -39,14 +39,14 @@ pelmo_cpe_1200_eco,die_area_um2,17662.1
 pelmo_cpe_1200_eco,die_aspect,1.4
 pelmo_cpe_1200_eco,excepted_endpoints,0
 pelmo_cpe_1200_eco,exceptions,2
-pelmo_cpe_1200_eco,hold_slack_ns,0.010057
+pelmo_cpe_1200_eco,hold_slack_ns,0.010058
 pelmo_cpe_1200_eco,latency_spread_cycles,0
 pelmo_cpe_1200_eco,period_ns,0.8333
-pelmo_cpe_1200_eco,power_mw,68.8084
-pelmo_cpe_1200_eco,setup_slack_ns,0.032465
+pelmo_cpe_1200_eco,power_mw,68.8086
+pelmo_cpe_1200_eco,setup_slack_ns,0.032477
 pelmo_cpe_1200_eco,synth_cells,52436
 pelmo_cpe_1200_eco,timed_endpoints,37238
-pelmo_cpe_1200_eco,wire_length_um,221354
+pelmo_cpe_1200_eco,wire_length_um,221408
 pelmo_cpe_eco,bench_latency_cycles,92
 pelmo_cpe_eco,bench_symbols_per_cycle,4
 pelmo_cpe_eco,cell_area_um2,8140.7
