@@ -434,10 +434,10 @@ database (specification, section 18). Runs are named as in the run table.
        behaviour never opens a mask.
      - sign-off's frozen items on the 2.1 block: V4 to Pad,
        placement, clock tree and base layers unchanged, 85 rerouted nets
-       against the plan's 85 (runs Z3 and R5); the stage's comparison of
+       against the plan's 85 (runs Z3 and R8); the stage's comparison of
        every unchanged net with 2.0, the 418 clock nets included (Z2, Z4);
        insertion, skew and the hand-off reference pin measured again on the
-       2.1 layout (R5)
+       2.1 layout (R8)
    * - DR-31
      - medium
      - Only spare groups 17, 23 and 29 lie within about 20 µm of the
@@ -479,7 +479,7 @@ database (specification, section 18). Runs are named as in the run table.
        record lists the windows.
      - ``make g21-windows`` among the 2.1 own checks: it failed on
        the first route on M2 to M4 with 9 M4 markers that 2.0 lacks (Z2)
-       and passes on the route on M2 and M3 (Z4, R5); ``make
+       and passes on the route on M2 and M3 (Z4, R8); ``make
        g21-windows-planted`` catches a planted M2 spacing error on every
        release
 

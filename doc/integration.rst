@@ -633,7 +633,7 @@ and ID 0xCE02 (specification, section 18). It was made in metal only on the
 routed 2.0 database, so the cells, their places, the clock tree, the scan
 chains, the pins and every layer from V4 up are those of release 2.0, and a
 2.1 copy drops into the same column. The figures of this section come from
-release run R5 unless another run is named.
+release run R8 unless another run is named.
 
 15.1 What software sees
 -----------------------
@@ -662,20 +662,48 @@ later set shows at the next read.
 
 The ECO changed the masks V1, M2, V2 and M3. M1, V3, M4 and every layer
 from V4 up, and every cell and its place, are as in release 2.0
-(``scripts/check_masks.py``, @MASKS_R5@). ``make g21-handoff RUN_NAME=<run>``
+(``scripts/check_masks.py``: XOR areas of 0.08, 11.48, 0.29 and 7.30 um2
+on V1, M2, V2 and M3, all within x = 15.8 to 155.2 um and y = 24.4 to 72.3
+um, and all 309,043 placements equal). ``make g21-handoff RUN_NAME=<run>``
 writes ``build/handoff/pelmo_cpe_1200_eco`` with the views of section 1
 rebuilt from the ECO's database, the spare list with a ``used`` column, and
 the list of changed masks. Its MANIFEST names the release (2.1), the base
 (2.0), the commit, the run and the masks. The LEF equals the 2.0 LEF in
 outline, pins and band obstructions (``make g21-dropin``), and the
-stand-alone constraint files refer the port delays to @REFPIN_R5@.
+stand-alone constraint files refer the port delays to the clock pin of
+``u_ml1.sliced_term_ii[0][8]$_DFF_P_``, 0.274 ps from sign-off's reference
+at worst, and give every port slack within 0.275 ps of sign-off's at every
+mode and corner. That pin differs from the 2.0 package's (section 14), so a
+2.1 copy takes the constraint files of its own package.
 
 15.3 Timing, clock and power
 ----------------------------
 
 No cell moved and no clock wire changed, so the clock arrival, the port
-budgets and the port timing are those of release 2.0 (section 14.2):
-@TIMING_R5@
+budgets and the port timing are those of release 2.0 (section 14.2). The
+2.1 block's sign-off gives, against 2.0's:
+
+=================================  ====================  ====================
+Figure                             2.0 (G4)              2.1 (R8)
+=================================  ====================  ====================
+Setup at SS, functional mode       +32.5 ps              +32.5 ps
+Hold at FF, functional mode        +10.1 ps              +10.1 ps
+Setup at SS, scan shift mode       +4,564 ps             +4,564 ps
+Mean clock arrival, SS             210.7 ps              210.7 ps
+Insertion delay and skew at SS     256.0 ps, 35.5 ps     256.0 ps, 35.5 ps
+Static IR drop                     0.89%                 0.89%
+Power at TT (sign-off)             68.80 mW              68.81 mW
+Power at SS, TT, FF (own report)   39.2, 46.0, 57.6 mW   39.25, 45.99, 57.56 mW
+=================================  ====================  ====================
+
+The new paths have room. The flow's timer on the final route (run Z4) gave
+the set path from the egress to the status flop +179.2 ps of setup at SS
+and +133.0 ps of hold at FF, the clear from the register write +177.6 and
++21.2 ps, the read of bit 3 into the ring's data word +80.6 ps of setup,
+the ID read +76.1 and +40.2 ps, and the reset +271.4 and +19.4 ps, against
++29.6 and +10.3 ps for the whole block, whose worst paths are those of
+2.0. Flat timing of two 2.1 copies finds a reset path into a copy's status
+flop the tightest port path of the pair (section 15.5).
 
 15.4 Spares left
 ----------------
@@ -691,4 +719,16 @@ remain for later fixes in metal only.
 15.5 Two copies
 ---------------
 
-@PAIR_R5@
+The pair of two 2.1 copies (``pelmo_pair_1200_eco``) ends with the open
+items of the earlier pairs, each at its figure in ``signoff/pending``: the
+port budgets counted from the pair's ``clk`` port, the M4 width markers on
+the memories' landing pads, and the record. Flat timing of the pair from the
+2.1 block's netlist and parasitics meets every port and the ring in both
+modes at SS, TT and FF. Its tightest port path is new in 2.1: from ``rst_n``
+through copy 0's port buffer and reset gates of 2.0, then the ECO's set path
+(``spare_22_16``, the repeaters ``spare_22_11`` and ``spare_20_11``, and
+``spare_18_4``) into the status flop ``spare_18_0``, with +6.3 ps of setup
+at SS. ``w1_sof`` into copy 1's pattern memory, the tightest port of the 2.0
+pair, has +9.9 ps. Hold at the ports is +59.0 ps at SS and +27.2 ps at FF.
+Timed from the models, the ring meets setup with +158.3 ps at SS and hold
+with +77.4 ps at FF (the scan path).

@@ -273,7 +273,7 @@ levels and record not applicable. The record wrote the 2.1 row of
 
 Setup, hold, IR drop, power (68.81 mW at TT) and cell area are 2.0's, since
 the new logic has slack to spare and every other path is untouched. The
-release run (run record "Run R5: release 2.1") signed off the final Z4
+release run (run record "Runs R5 to R8: release 2.1") signed off the final Z4
 layout.
 
 7 Pair (Q8)
@@ -293,6 +293,18 @@ parasitics passed every class in both modes at SS, TT and FF; the tightest
 port is ``w1_sof`` into copy 1's pattern memory again, +8.8 ps of setup at
 SS (2.0: +8.7 ps), and the ring has +174.2 ps setup at SS and +77.4 ps hold
 at FF from the models.
+
+On the final route (Z4, signed off in the release runs) the pair's tightest
+flat port is new: ``rst_n`` into copy 0's status flop ``spare_18_0``
+through the set path and its two repeaters, +6.3 ps of setup at SS (R5 and
+R8), while ``w1_sof`` has +9.9 ps (2.0 pair in R8: +8.7 ps). On the first route that path had at
+least +8.8 ps, since ``w1_sof`` was the tightest there; the second route,
+which moved the changed nets from M4 to M2 and M3, is the only change
+between the two, and its slower, longer wiring on the lower layers is the
+likely cause. The path's own figure on the first route was not reported.
+The release runs also give the pair's ``tool:`` rows on the final views,
+now in ``signoff/pending``: input hold -165.4 ps and output setup -86.5 ps
+at SS.
 
 8 Masks and spares
 ==================

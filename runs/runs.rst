@@ -119,7 +119,20 @@ Q8     cd200da   2.1 pair sign-off    -87.9       -9,700     -164.7     n/a     
                  on Z2's views
 Z4     53b1804   2.1 ECO route on     +29.6       0          +10.3      0         0      8,413.5
                  M2 and M3            (flow)      (flow)     (flow)
-R5     537cd4b   release 2.1: make    @R5S@       @R5T@       @R5H@       0         0      8,413.5
+R5     c47d576   release 2.1 trial:   +32.5       0          +10.1      0         0      8,413.5
+                 make release, only
+                 the 2.0 drop-in
+                 check failed
+V1     c47d576   make signoff-1000    +14.3       0          +5.4       n/a       0      8,140.7
+                 on a clean clone:
+                 1.0 and 1.1 again,
+                 tool rows retried
+R6     7dce8e6   release 2.1 trial:   n/a         n/a        n/a        n/a       n/a    n/a
+                 stopped, a 2.1
+                 patch did not apply
+R7     0ddf0c0   release 2.1 trial:   n/a         n/a        n/a        n/a       n/a    n/a
+                 stopped by hand
+R8     07233de   release 2.1: make    +32.5       0          +10.1      0         0      8,413.5
                  release on a clean
                  clone, 2.0 and 2.1
                  blocks and pairs
@@ -245,7 +258,28 @@ PASS``. The window check then found 9 M4 markers on Z2 that 2.0 lacks, in
 rules that the technology LEF does not give the router, and Z4 routed the
 nets again on M2 and M3. Q8 is the 2.1 pair on Z2's views: only the open
 items of the earlier pairs failed, and a stale copy of the block GDS, which
-a rebuild of the pair mended; its TNS is the report's rounded 9.7 ns. The ECO rows give the flow's slack on the
-whole block and the router's violations, not the global router's overflow.
+a rebuild of the pair mended; its TNS is the report's rounded 9.7 ns. The
+ECO rows give the flow's slack on the whole block and the router's
+violations, not the global router's overflow.
 
-R5 is release 2.1 (run record "Run R5: release 2.1"): @R5_SUMMARY@
+R5 to R8 and V1 are the release runs of 2.1 (run record "Runs R5 to R8:
+release 2.1"). R5 ran ``make release`` on a clean clone of ``c47d576`` in
+133 minutes. Every block gave ``SIGNOFF PASS`` and both pairs ``SIGNOFF
+OPEN`` on their listed rows, and every own check and both packages passed
+but one: the 2.0 drop-in check, which compares the 2.0 LEF with the 1.1
+ECO block's, found no 1.1 LEF, since ``make signoff-1200`` builds no
+1.125 GHz layout. R5's 2.1 record also differed from Z3's, which came from
+the first route (setup +32.477 against +32.465 ps, 221,408 against 221,354
+um of wire), so its package's manifest read "dirty". R6 stopped in CI on
+``7dce8e6``, because an edit of the cases README of that commit kept a 2.1
+patch from applying. R7 on ``0ddf0c0`` was stopped after 17 minutes, once
+R5 had shown the changed record, which ``07233de`` commits. V1 ran ``make
+signoff-1000`` on a clean clone of ``c47d576`` with sign-off 1.6d: the 1.0
+and 1.1 blocks gave ``SIGNOFF PASS`` with their records unchanged, and the
+1.0 and 1.1 pairs ``SIGNOFF OPEN`` with each ``tool:`` row at the figure it
+names, and every own check passed. R8 is release 2.1: ``make release`` on a
+clean clone of ``07233de`` in 123 minutes, with ``SIGNOFF PASS`` for the
+2.0 and 2.1 blocks and figures equal to their committed rows, ``SIGNOFF
+OPEN`` for both 1.2 GHz pairs with only their listed items open, every own
+check passing, and both packages built once and checked, their manifests
+naming the commit as clean.
