@@ -132,7 +132,8 @@ run table) and was fixed, the other two held.
        frame starts in flight.
      - The ML settings are copied at a frame start, whose first block
        carries a tag to both stages. No new copy is taken until the tag has
-       reached ML2, 65 cycles on (specification 10).
+       reached ML2, 65 cycles on; the first frame start after reset always
+       takes one (specification 10).
      - ``settings`` (writes 50 cycles after a copy, on the copy's sampling
        cycle and the one after, frame starts 64 and 65 cycles after a
        copy); it fails on the earlier RTL with 706 mismatching cycles
@@ -213,8 +214,9 @@ there, and DR-16 needed only its specification.
      - A table write cut by a reset of its own target leaves the table half
        written while ``run`` resets to 1, and nothing tells software.
      - With DR-15 the packet returns without its tail. STATUS bit 2 is set
-       by reset and cleared by writing 1, so software can check it after a
-       table load (interface 4).
+       by a reset of its own copy and cleared by writing 1, so software can
+       check it after a table load, in the target and in every copy above
+       it (interface 4, integration notes 10).
      - ``ring`` (reset during a table write to this copy, STATUS read, bit
        cleared by writing 1), ``pair_reset``
    * - DR-18

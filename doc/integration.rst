@@ -388,21 +388,25 @@ Cycle                       ``e_`` and ``s_cfg_`` outputs           Inputs
 R0                          transfer launched in the cycle before   refused
 R0 + 1 to last low cycle    ``e_valid`` and ``s_cfg_valid`` low,    refused
                             the others undefined
-First high cycle            valid outputs low, then bubbles on      accepted
-                            ``e_`` for 92 cycles
+First high cycle            every ``e_`` port and ``s_cfg_valid``   accepted
+                            low, then bubbles on ``e_`` for 92
+                            cycles
 ==========================  ======================================  ========
 
-Reset sets ``run`` and STATUS bit 2. The four memories keep their contents,
-and traffic can resume without a new table load. After its reset a copy drops
-ring words up to the next header, which keeps the tail of a cut packet from
-the copy below.
+Reset sets ``run`` and the copy's own STATUS bit 2. The four memories keep
+their contents, and traffic can resume without a new table load. After its
+reset a copy drops ring words up to the next header, which keeps the tail of
+a cut packet from the copy below.
 
 A copy held in reset drops all ring words, which stops the ring at that copy
 for the copies below it and for all answers. An unused copy is therefore idled
 by clearing its ``run`` bit, never by holding its reset. Because reset sets
 ``run`` again, software clears it once more after any reset of such a copy.
-STATUS bit 2 is cleared by writing 1, and a 0 read after a table load shows
-that no reset cut the load.
+STATUS bit 2 shows a reset of its own copy and is cleared by writing 1. A
+reset of a copy above the target during a table load cuts the packet and
+sets only that copy's bit. For a table load, a 0 in bit 2 of the target and
+of every copy above it, each cleared before the load, shows that no reset
+cut the load.
 
 11 Scan
 =======
@@ -652,10 +656,11 @@ release run R8 unless another run is named.
 - Reset clears it. A limited block presented in the first reset cycle does
   not survive the reset.
 
-The demapper's gain control can poll STATUS over the ring and clear bit 3
-after each read that found it set; a block limited between the read and
-the clear is not lost, because a set in the cycle of the clear wins and any
-later set shows at the next read.
+Software that polls STATUS clears bit 3 by a write after a read that found
+it set. A limited block presented on ``e_data`` after the read's data word,
+up to and including the cycle of the clearing write's data word, is cleared
+with the bit and does not show at the next read. The interface
+specification, section 4, gives this rule for every STATUS bit.
 
 15.2 Masks and package
 ----------------------

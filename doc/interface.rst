@@ -123,6 +123,7 @@ Table read       address (bits 7:0), pad, pad, data bits 31:16, data bits 15:0
 Table write      address (bits 7:0), then pairs of data bits 31:16 and 15:0;
                  each pair writes one word, and the address increments by one
                  (wrapping at 256) after each pair
+All              bits 15:8 of the address word are ignored
 ===============  ==============================================================
 
 The two pad words of a table read cover the table's registered read. A packet
@@ -164,7 +165,8 @@ Address  Name               Access  Reset    Fields
 0x08     THRESH_64QAM_HIGH  RW      0x0060   bits 7:0, 64QAM third threshold
 0x09     STATUS             RW1C    0x0004   bit 0 early frame start,
                                              bit 1 pilot grid error,
-                                             bit 2 reset since last cleared,
+                                             bit 2 reset of this copy
+                                             since last cleared,
                                              bit 3 east limit (releases 2.1
                                              and 3.0; reads 0 in earlier
                                              releases)
@@ -179,10 +181,16 @@ with at least one component that the east limit changed from -128 to -127
 (specification, section 9.2). It is in effect from the cycle in which that
 block is presented on ``e_data``: a read whose data word is presented in that
 cycle or later returns it set. Bubbles, blocks with no component at -128 and
-blocks whose components are at -127 leave it unchanged. A write of 1 clears
-it from the next cycle unless a limited block is presented in that cycle, in
-which case it stays set. Reset clears it. The specification, section 18,
-gives the full rules.
+blocks whose components are at -127 leave it unchanged. Reset clears it.
+The specification, section 18, gives the full rules.
+
+STATUS bits are cleared by writing 1. A write whose data word is presented
+in cycle w clears each bit written as 1 from cycle w + 1, unless a set of
+that bit takes effect in cycle w + 1, in which case it stays set. Every set
+that took effect after the data word of the read that found the bit set, up
+to and including cycle w, is cleared with the bit and does not show at the
+next read; for bit 3, that is a limited block presented on ``e_data`` in
+those cycles.
 
 Release 3.0 changes nothing that this document describes. Its ports,
 timing budgets, ring packets, registers, reset and scan are those of release
@@ -210,8 +218,9 @@ near a frame start                      sees the write if its data word came
 Ring write of N1, N2 or a threshold     both ML stages switch together at
 while frames start less than 65         the first later frame start that
 cycles apart                            takes a copy
-STATUS bit set by the datapath in the   the bit stays set
-cycle of a write-one-to-clear
+STATUS set that takes effect in the     the bit stays set; a set that took
+cycle after the data word of a          effect in the data word's cycle or
+write-one-to-clear                      earlier is cleared (section 4)
 Reset of a copy during a table write    the words written before the reset
 to it                                   stay written, the rest of the packet
                                         is dropped, ``run`` is set again and
@@ -219,7 +228,8 @@ to it                                   stay written, the rest of the packet
 Reset of a copy during a packet to a    the copy forwards none of the
 copy below                              packet's later words; the copy below
                                         abandons the packet at the next
-                                        header
+                                        header; only the reset copy's STATUS
+                                        bit 2 is set
 Write of CONTROL clearing ``run``       blocks presented from the next cycle
 while blocks are in flight              on are bubbles; blocks already
                                         accepted leave normally
@@ -245,11 +255,12 @@ they show the transfer launched in the cycle before, as in any other cycle.
 From R0 + 1 until ``rst_n`` rises, ``e_valid`` and ``s_cfg_valid`` are low
 and the other ``e_`` and ``s_cfg_`` ports are undefined. Reset clears the
 registers to the values above, with ``run`` and STATUS bit 2 set, and
-empties the pipeline, which then presents bubbles for 92 cycles. A block or
-ring word presented in the first cycle after ``rst_n`` rises is accepted,
-so a frame start there starts the stream and a ring header there is acted
-on. The pattern table and the three symbol buffers keep their contents, so
-the table need not be written again.
+empties the pipeline, which then presents bubbles for 92 cycles. In the
+first cycle after ``rst_n`` rises every ``e_`` port is low, as for a bubble.
+A block or ring word presented in that cycle is accepted, so a frame start
+there starts the stream and a ring header there is acted on. The pattern
+table and the three symbol buffers keep their contents, so the table need
+not be written again.
 
 A copy in reset drops every ring word, so it stops the ring at itself and
 no answer from the copies above it returns. An unused copy is idled by

@@ -107,7 +107,8 @@ The block index b of a valid block is 0 when ``w_sof`` is high. Otherwise it
 is the previous valid block's index plus one, and it wraps to 0 after
 ``FRAME_BLOCKS + 1`` blocks, where FRAME_BLOCKS is the register value that
 was in effect in the cycle in which the frame's first block was presented
-(section 10).
+(section 10). A wrap without ``w_sof`` keeps the length taken at the last
+``w_sof``.
 
 A frame start is early when it arrives while a frame is in progress and the
 previous valid block's index is not the last of that frame. An early frame
@@ -423,12 +424,13 @@ ML2         the copy                                   cycle 66 of that frame
 
 A frame start takes a copy when no earlier copy is still on its way to ML2,
 that is when it is presented at least 65 cycles after the frame start that
-took the last copy. Its first block carries a tag in the side-band, and
-each ML stage switches to the copy when the tag arrives. A frame start
-presented within 64 cycles of the last copy takes none, and its frame keeps
-the settings in use. A write of an ML setting therefore takes effect at the
-first frame start after it that takes a copy, in both stages at once. With
-frames of 65 cycles or more every frame start takes a copy.
+took the last copy. The first frame start after reset always takes a copy.
+Its first block carries a tag in the side-band, and each ML stage switches
+to the copy when the tag arrives. Any other frame start, presented within 64
+cycles of the last copy, takes none, and its frame keeps the settings in
+use. A write of an ML setting therefore takes effect at the first frame
+start after it that takes a copy, in both stages at once. With frames of 65
+cycles or more every frame start takes a copy.
 
 The settings then hold for all later blocks until the next change reaches
 the unit. Until the first frame start after reset each unit uses the reset
@@ -460,6 +462,7 @@ egress registers are cleared by either, so that no block in flight when reset
 starts can leave after it.
 
 STATUS bit 0 is set three cycles after the early frame start was presented.
+No block presented before reset sets a STATUS bit after it.
 
 Reset clears the ingress, every valid bit, the pilot trackers, the estimate
 stores, the ML prefix sums and their history, the settings in use and the
@@ -486,8 +489,9 @@ first cycle after ``rst_n`` rises is accepted.
 After its own reset the ring node drops every valid word up to the next
 header, so the tail of a packet cut by the reset never leaves the copy. A
 copy held in reset therefore stops the ring at itself, and an unused copy
-is idled by clearing ``run``. Reset sets STATUS bit 2, which is cleared by
-writing 1, so that software can see that a reset cut a table load.
+is idled by clearing ``run``. A reset of this copy sets its STATUS bit 2,
+which is cleared by writing 1, so that software can see that a reset of this
+copy cut a table load.
 
 13 Floorplan
 ============
